@@ -1,0 +1,467 @@
+Garcinia-CTX interface specification
+====================================
+
+Garcinia-CTX (`gctx`) keeps a shadow copy of the context registers that the
+command processor writes to its graphics engine. When the engine is
+preempted, you command a save, and the block drains the twelve downstream
+pipeline stages, walks its dirty bitmap and writes the dirty registers to
+memory as a packed record. A restore reads a record back, rewrites the
+shadow and replays every register downstream. This document gives what is
+seen at the ports and registers, fully enough to verify the block from it.
+The Garcinia-CTX plan gives the internal structure.
+
+All ports are synchronous to `clk` except the AXI4-Lite ports, which are
+synchronous to the control clock `clk_ctl` (every second rising edge of
+`clk`, see `Clocks`_). A transfer on a valid/ready port takes place at a
+rising edge at which both valid and ready are high. Every output is driven
+by a flop and every input is captured in a flop, so no path crosses the
+block combinationally.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - `clk`
+     - in
+     - 1
+     - Main clock, 943 ps.
+   * - `rst_n`
+     - in
+     - 1
+     - Main-domain reset, asynchronous, active low.
+   * - `ctl_rst_n`
+     - in
+     - 1
+     - Control-domain reset, asynchronous, active low.
+   * - `ctl_phase`
+     - out
+     - 1
+     - High in the `clk` cycle that ends on a `clk_ctl` rising edge.
+   * - `reg_in_valid`, `reg_in_ready`
+     - in, out
+     - 1, 1
+     - Register intake handshake from the command processor.
+   * - `reg_in_addr`, `reg_in_data`
+     - in
+     - 16, 32
+     - Register address and value.
+   * - `replay_valid`, `replay_ready`
+     - out, in
+     - 1, 1
+     - Replay handshake toward the downstream stages.
+   * - `replay_addr`, `replay_data`
+     - out
+     - 16, 32
+     - Replayed register address and value.
+   * - `mem_wr_valid`, `mem_wr_ready`
+     - out, in
+     - 1, 1
+     - Memory write handshake.
+   * - `mem_wr_addr`, `mem_wr_data`
+     - out
+     - 40, 256
+     - Byte address of the beat (32-byte aligned) and the beat.
+   * - `mem_rd_valid`, `mem_rd_ready`
+     - out, in
+     - 1, 1
+     - Memory read request handshake.
+   * - `mem_rd_addr`
+     - out
+     - 40
+     - Byte address of the requested beat (32-byte aligned).
+   * - `mem_rsp_valid`, `mem_rsp_ready`
+     - in, out
+     - 1, 1
+     - Read return handshake. Returns come in request order.
+   * - `mem_rsp_data`
+     - in
+     - 256
+     - Returned beat.
+   * - `drain_req`
+     - out
+     - 12
+     - Drain request to stage i (bit i).
+   * - `drain_ack`
+     - in
+     - 12
+     - Drain acknowledge from stage i (bit i).
+   * - `axi_awvalid`, `axi_awready`, `axi_awaddr`
+     - in, out, in
+     - 1, 1, 12
+     - AXI4-Lite write address channel.
+   * - `axi_wvalid`, `axi_wready`, `axi_wdata`, `axi_wstrb`
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - AXI4-Lite write data channel.
+   * - `axi_bvalid`, `axi_bready`, `axi_bresp`
+     - out, in, out
+     - 1, 1, 2
+     - AXI4-Lite write response channel.
+   * - `axi_arvalid`, `axi_arready`, `axi_araddr`
+     - in, out, in
+     - 1, 1, 12
+     - AXI4-Lite read address channel.
+   * - `axi_rvalid`, `axi_rready`, `axi_rdata`, `axi_rresp`
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - AXI4-Lite read data channel.
+   * - `scan_en`
+     - in
+     - 1
+     - Scan shift enable. Held low in functional operation.
+   * - `scan_in`, `scan_out`
+     - in, out
+     - 16, 16
+     - Scan chain inputs and outputs. The outputs read 0 in the RTL.
+
+Every valid output stays high, with its payload stable, until the transfer
+takes place, except when `rst_n` is asserted (see `Resets`_). The block
+expects the same of its inputs.
+
+Shadow state
+------------
+
+The shadow holds 4,096 registers of 32 bits in 16 banks of 256 entries. A
+register address `a` belongs to page `p = a[15:10]`. The page map has one
+entry for each page:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Field
+     - Bits
+     - Meaning
+   * - valid
+     - 1
+     - The page is shadowed.
+   * - base
+     - 8
+     - First shadow group of the page, in groups of 16 registers.
+   * - bound
+     - 11
+     - Number of registers of the page that are shadowed, 0 to 1,024.
+
+A write to `a` is shadowed when the entry of its page is valid,
+`a[9:0] < bound` and `base*16 + a[9:0] < 4096`. It then goes to shadow
+index `s = base*16 + a[9:0]`, which is bank `s[3:0]` and entry `s[11:4]`,
+and sets the dirty bit of `s`. Any other write is accepted, not shadowed,
+and counted in `UNSHADOWED`. A group is the 16 registers of one entry
+across all banks. The block records, for each group, bits `a[15:4]` of the
+last shadowed write to it, and a save names the group by that address.
+
+Each bank word carries two even parity bits, one over `data[15:0]` and one
+over `data[31:16]`. While `INJECT.PARITY` is set, every shadowed write
+stores the first parity bit inverted, so that a later save reports a parity
+error for that register.
+
+Software must not give two valid pages overlapping shadow ranges. If it
+does, a group is saved under the address of its last write.
+
+Register intake
+---------------
+
+The intake accepts one write a cycle. Writes are applied to the shadow in
+the order accepted, so the last of several writes to one register wins.
+`reg_in_ready` is low:
+
+- from the end of a drain until the save that follows it ends,
+- during a restore, a clear and the initialization after a main-domain
+  reset,
+- while the main domain is in reset,
+- for one cycle for each page map access from the control registers.
+
+The intake keeps accepting writes during a drain, because the command
+processor may have to send writes that let the stages drain. Every write
+accepted before the end of the drain is in the saved record.
+
+Save
+----
+
+You start a save by writing `CTRL.SAVE` while the block is idle. The block
+drains the stages (see `Drain sequence`_), unless the drain requests are
+already held high from an earlier drain, then waits until every accepted
+write has reached the shadow, and writes the record of the dirty registers
+to memory at `BASE`.
+
+The record is a sequence of groups in ascending entry order (`s[11:4]`).
+Only groups with at least one dirty register appear. Each group is a header
+word followed by the data words of its dirty registers in ascending bank
+order. The header is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 31:20
+     - Group address, bits `a[15:4]` of the registers of the group.
+   * - 19:17
+     - Zero.
+   * - 16
+     - Parity error: a dirty register of the group failed its parity check
+       when it was read for the save.
+   * - 15:0
+     - Dirty mask, bit j for bank j. Never zero, so a header is never zero.
+
+Words are packed eight to a beat, word j of a beat in `mem_wr_data[32j+31:32j]`,
+and the last beat is padded with zero words. Beat k is written to byte
+address `BASE + 32*k`. A full context (4,096 registers, 256 groups of 17
+words) is 544 beats. An empty context writes no beat. The save ends when
+its last beat is accepted, and `SAVE_LENGTH` then gives its length in
+beats. A parity error found during the save also sets `ERROR.PARITY`. A save
+leaves the shadow and the dirty bitmap unchanged, and the drain requests
+stay high after it.
+
+With `mem_wr_ready` always high, a full context leaves at one beat a cycle:
+at most 550 cycles from the first beat to the last. Every beat reaches the
+memory write port at most 12 cycles after the bitmap row read of the group
+that completes it, not counting cycles in which `mem_wr_valid` is high and
+`mem_wr_ready` is low. The RTL holds an assertion on this bound.
+
+Restore
+-------
+
+You start a restore by writing `CTRL.RESTORE` while the block is idle, after
+setting `BASE` and `RESTORE_LENGTH` to the record's address and saved
+length. The block drains the stages unless the requests are already held,
+clears the dirty bitmap, then reads `RESTORE_LENGTH` beats from `BASE + 32*k`
+for k = 0 to `RESTORE_LENGTH - 1`, in order. Read requests are issued only
+as buffer space allows, so `mem_rsp_ready` stays high while a restore runs.
+
+The record is parsed in order. For each register of each group, the block
+writes the value into the shadow through the intake path, at the index that
+the page map gives now (setting its dirty bit, with fresh parity), and sends
+it on the replay port with `replay_addr = {header[31:20], j}` for bank j.
+Registers leave in record order. The header's parity flag is ignored. The
+record ends at a zero word where a header is due, or at the end of the last
+requested beat. Beats that return after the end are accepted and discarded.
+A group whose data words run past the last beat is cut short: the
+registers received are written and replayed, and `ERROR.RECORD` is set.
+
+Replay runs at one register a cycle while `replay_ready` is high: a full
+record of 4,096 registers takes at most 4,160 cycles from the first replay
+transfer to the last. When the last replay transfer has been accepted, the
+drain requests fall together and the block returns to idle. A restore with
+`RESTORE_LENGTH` of 0 ends as soon as its drain has ended, and releases the
+requests at once.
+
+Software must program the same page map for a restore as for the save.
+
+Clear
+-----
+
+`CTRL.CLEAR` clears the dirty bitmap in 64 cycles, with the intake stalled.
+It does not change the shadow data or the drain requests.
+
+Drain sequence
+--------------
+
+Stage i is drained by raising `drain_req[i]` and waiting for `drain_ack[i]`.
+Stages are drained in order, 0 to 11.
+
+1. Before it raises `drain_req[0]`, the block waits until every `drain_ack`
+   is low. If one is still high after 1,024 cycles, the command ends with
+   `ERROR.DRAIN_TIMEOUT` and no save or restore runs.
+2. An acknowledge counts only if it rises while its request is high. If
+   `drain_ack[i]` is first sampled high, with `drain_req[i]` high, at rising
+   edge n, `drain_req[i+1]` is high from rising edge n+2 on.
+3. After `drain_ack[11]` counts, the stages are drained and the requests
+   are held high (`STATUS.HELD`).
+
+An acknowledge that rises while its request is low, or falls while its
+request is high, sets `ERROR.DRAIN_PROTOCOL`, at any time. An acknowledge
+that was already high when its request rose does not count: the block
+waits for it to fall and rise again, and you can end the wait with
+`CTRL.RELEASE`.
+
+The requests fall together, and `STATUS.HELD` clears, after the last replay
+transfer of a restore, on `CTRL.RELEASE`, at the end of a restore with
+length 0, and while `rst_n` is asserted. Drained stages must accept
+replayed writes while their requests are high.
+
+Control registers
+-----------------
+
+The registers are on the AXI4-Lite port at 32-bit aligned byte addresses.
+The block serves one write and one read at a time, and the two may overlap.
+Byte strobes are honoured on read-write registers. An access to an
+unlisted address is answered with SLVERR, and a read of it returns 0. A
+read of a register in the same cycle as a write to it returns the old
+value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 60
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - CTRL
+     - W
+     - bit 0 SAVE, bit 1 RESTORE, bit 2 CLEAR, bit 3 RELEASE. Reads 0.
+   * - 0x004
+     - STATUS
+     - R
+     - [2:0] state (0 IDLE, 1 INIT, 2 DRAIN, 3 SAVE, 4 RESTORE, 5 CLEAR,
+       6 RESET), bit 4 HELD, bit 5 BUSY (state is not IDLE), bit 6 DIRTY
+       (some register is dirty).
+   * - 0x008
+     - ERROR
+     - R/W1C
+     - Sticky errors: bit 0 DRAIN_PROTOCOL, bit 1 DRAIN_TIMEOUT, bit 2
+       PARITY, bit 3 COMMAND, bit 4 MAP, bit 5 ABORT, bit 6 RECORD.
+   * - 0x00C
+     - BASE_LO
+     - RW
+     - [31:5] record base address bits 31:5. Bits 4:0 read 0.
+   * - 0x010
+     - BASE_HI
+     - RW
+     - [7:0] record base address bits 39:32.
+   * - 0x014
+     - SAVE_LENGTH
+     - R
+     - [9:0] length in beats of the last completed save.
+   * - 0x018
+     - RESTORE_LENGTH
+     - RW
+     - [9:0] number of beats that a restore reads.
+   * - 0x01C
+     - UNSHADOWED
+     - R, write clears
+     - [15:0] writes accepted but not shadowed, saturating at 65,535.
+   * - 0x020
+     - INJECT
+     - RW
+     - bit 0 PARITY: store the first parity bit of every shadowed write
+       inverted.
+   * - 0x800 + 4p
+     - MAP[p]
+     - RW
+     - Page map entry p (p = 0 to 63): bit 31 valid, [23:16] base,
+       [10:0] bound. Other bits read 0.
+
+Fields not listed read 0 and ignore writes. Registers reset to 0.
+
+A command written to `CTRL` is taken by the main domain before the write
+response is given, so a `STATUS` read issued after the response sees it.
+The block latches `BASE` and `RESTORE_LENGTH` when it takes a command.
+`ERROR.COMMAND` is set, and the write has no other effect, when:
+
+- more than one command bit is set,
+- SAVE, RESTORE or CLEAR is written while the block is not idle,
+- RELEASE is written during a save, a restore or a clear,
+- any command is written while the main domain is in reset or
+  initialization.
+
+RELEASE is taken while idle (it drops held requests) and during a drain
+(it ends the command and drops the requests).
+
+Page map access
+^^^^^^^^^^^^^^^
+
+The page map can be read at any time, including during a save, which reads
+no page map. A write to `MAP[p]` is taken only while the block is idle, no
+register is dirty and no intake write is still on its way to the shadow.
+Otherwise, or when not all four byte strobes are set, the write is ignored,
+answered with SLVERR, and sets `ERROR.MAP`. To remap a page that holds dirty
+registers, save them first and then write `CTRL.CLEAR`. This rule keeps
+every group to registers of one page, so that a group is saved under the
+address it was written with. Each page map access stalls the intake for one
+cycle, so an intake write never meets a map access. When a map read and a
+map write are pending together, the write is served first.
+
+Clocks
+------
+
+`clk_ctl` is derived from `clk` inside the block and has every second
+rising edge of `clk`. `ctl_phase` is high in the `clk` cycle that ends on a
+`clk_ctl` rising edge. The AXI4-Lite master must sample and drive the
+AXI4-Lite ports on those edges. While both resets are asserted, `clk_ctl`
+has every `clk` edge and `ctl_phase` is high. The block starts dividing
+when the first reset is released, and a reset of either domain alone never
+changes the phase.
+
+In scan shift (`scan_en` high) every clock gate is open and both clocks run
+at the `clk` frequency.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its pin, synchronized to `clk`
+inside the block and applied synchronously. Hold each reset low for at
+least 4 cycles of `clk`. The readies of a port leave their reset one
+cycle after the logic behind them, and take it one cycle before, so that
+no port accepts a transfer while the logic behind it is in reset.
+
+`rst_n` alone:
+
+- stops a save or restore at once, drops the drain requests and every
+  valid output (`mem_wr_valid`, `mem_rd_valid`, `replay_valid`), and holds
+  `reg_in_ready` and `mem_rsp_ready` low,
+- resets `STATUS`, `SAVE_LENGTH` and `UNSHADOWED`, and sets `ERROR.ABORT`
+  if the block was not idle,
+- leaves the control registers and the page map as they are.
+
+After `rst_n` is released, the block clears the dirty bitmap (64 cycles,
+`STATUS.state` INIT) and then becomes idle and opens the intake. The
+number of read returns still owed by the memory client is kept through a
+reset of `rst_n` alone. After the reset, that many returns are accepted
+and discarded before any new read request is issued. The count is cleared
+only while both resets are asserted together.
+
+`ctl_rst_n` alone resets the control registers and holds the AXI4-Lite
+readies low. A save or restore in progress finishes, with the base and
+length that it latched, and a transaction in progress on the AXI4-Lite
+port is lost, so the master must be reset with the port.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Intake write and save
+     - Writes accepted before the end of the drain are in the record.
+       Later writes wait until the save ends.
+   * - Intake write and restore or clear
+     - The intake is stalled for the whole command.
+   * - Two intake writes to one register
+     - Applied in order. The last value is shadowed and saved.
+   * - Page map write and intake lookup
+     - Never in the same cycle. A write is taken only while no register is
+       dirty and no intake write is in flight.
+   * - Page map read and save
+     - Allowed. The save reads no page map.
+   * - Page map read and write together
+     - The write is served first.
+   * - Bitmap set and clear or save scan
+     - Never together. The intake is stalled during a clear and a restore's
+       clear, and every write lands before a save scans.
+   * - RELEASE and a new command
+     - One command per `CTRL` write. A RELEASE followed by SAVE waits for
+       the acknowledges to fall (1,024 cycles at most).
+   * - A command during a command
+     - Rejected with `ERROR.COMMAND`, except RELEASE during a drain.
+   * - `rst_n` during control traffic
+     - The control registers keep their values and AXI4-Lite traffic goes
+       on. Commands are rejected until the block is idle again.
+   * - `ctl_rst_n` during a save or restore
+     - The command finishes. An error raised while the control domain is
+       in reset is not recorded.
+   * - Read returns after `rst_n`
+     - Returns owed from before the reset are discarded.

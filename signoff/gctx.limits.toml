@@ -1,0 +1,101 @@
+# Garcinia-CTX limits
+
+kind = "block"
+kit = "asap7"
+
+# planned size ceiling, twice the 49,000-cell estimate
+cells = 98000
+
+[limits]
+ir_drop_pct = 3
+
+# signals on M1 to M7, power on M8 and M9
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# static drop at the slow corner with the macro powers
+[power]
+corner = "SS"
+macro_mw.fakeram7_256x34 = 3.0
+macro_mw.fakeram7_64x256 = 6.0
+macro_mw.fakeregfile_64x64 = 1.5
+macro_mw.fakeram7_64x28 = 1.5
+
+# control clock, divided by two inside the block
+[[timing.clock]]
+name = "clk_ctl"
+modes = ["func"]
+period_ns = 1.886
+uncertainty_ns = [0.008, 0.028]
+
+# main clock
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+# scan shift
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# command processor intake and replay
+[[timing.port]]
+name = ["reg_in_*", "replay_*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+# memory client
+[[timing.port]]
+name = ["mem_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# drain pairs
+[[timing.port]]
+name = ["drain_*"]
+modes = ["func"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+
+# AXI4-Lite, against clk_ctl
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.850]
+output_ns = [0.0, 0.850]
+
+# other functional ports, ctl_phase among them
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# drivers and loads
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# throughput, from the workload run
+[[goal]]
+figure = "bench_full_save_cycles"
+max = 550
+
+[[goal]]
+figure = "bench_full_restore_cycles"
+max = 4160
