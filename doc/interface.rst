@@ -224,8 +224,10 @@ stay high after it.
 With `mem_wr_ready` always high, a full context leaves at one beat a cycle:
 at most 550 cycles from the first beat to the last. Every beat reaches the
 memory write port at most 12 cycles after the bitmap row read of the group
-that completes it, not counting cycles in which `mem_wr_valid` is high and
-`mem_wr_ready` is low. The RTL holds an assertion on this bound.
+that completes it, as long as the write channel has not stalled during the
+save. Once `mem_wr_valid` has been high with `mem_wr_ready` low, beats queue
+in the staging buffer and the bound no longer applies to the rest of that
+save. The RTL holds an assertion on this bound.
 
 Restore
 -------
@@ -352,7 +354,11 @@ value.
      - Page map entry p (p = 0 to 63): bit 31 valid, [23:16] base,
        [10:0] bound. Other bits read 0.
 
-Fields not listed read 0 and ignore writes. Registers reset to 0.
+Fields not listed read 0 and ignore writes. Registers reset to 0. The page
+map is not a register file with a reset: it is cleared (every entry
+invalid) by the initialization that follows a reset in which both resets
+were asserted together, and a reset of either domain alone leaves it as it
+is.
 
 A command written to `CTRL` is taken by the main domain before the write
 response is given, so a `STATUS` read issued after the response sees it.
@@ -402,8 +408,9 @@ Resets
 Each reset is asserted asynchronously at its pin, synchronized to `clk`
 inside the block and applied synchronously. Hold each reset low for at
 least 4 cycles of `clk`. The readies of a port leave their reset one
-cycle after the logic behind them, and take it one cycle before, so that
-no port accepts a transfer while the logic behind it is in reset.
+cycle of the port's clock after the logic behind them, and take it one
+cycle before, so that no port accepts a transfer while the logic behind it
+is in reset. For the AXI4-Lite port that cycle is a `clk_ctl` cycle.
 
 `rst_n` alone:
 
@@ -415,7 +422,8 @@ no port accepts a transfer while the logic behind it is in reset.
 - leaves the control registers and the page map as they are.
 
 After `rst_n` is released, the block clears the dirty bitmap (64 cycles,
-`STATUS.state` INIT) and then becomes idle and opens the intake. The
+`STATUS.state` INIT), and the page map too when both resets were asserted
+together, and then becomes idle and opens the intake. The
 number of read returns still owed by the memory client is kept through a
 reset of `rst_n` alone. After the reset, that many returns are accepted
 and discarded before any new read request is issued. The count is cleared

@@ -1,0 +1,160 @@
+Garcinia-CTX design review
+==========================
+
+The plan was reviewed before any design work by working concrete cases through
+it: area and pins against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Every
+finding below was shown with a failing case. Rows L cover limits, errors and
+mode changes, rows B the budgets and rows O ordinary operation. A second
+review covered the restore, reset and page map rules of the interface
+specification (rows R).
+
+The testbench runs are named as they are planned. The beat-latency assertion
+is armed for each save until its first stalled write cycle, as the plan
+explains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - With each bitmap row read once for its four groups, the third beat of
+       the fourth group of a full row reached the port 18 cycles after the
+       row read.
+     - high
+     - The scanner reads a group's row again in the cycle before it issues
+       the group, also while pacing holds it, and the transport register is
+       dropped. The worst case is 11 cycles.
+     - RTL assertion on beat latency (12 cycles) in ``test=workload``,
+       ``test=sparse`` and ``test=backpressure +seed=1``
+   * - L2
+     - A page remapped between a write and the save gave the header a wrong
+       group within the page, so the restore replayed the value to another
+       register.
+     - medium
+     - The owner table holds ``a[15:4]`` of each group, and the save reads
+       no page map.
+     - ``test=page_map``
+   * - L3
+     - A write offered in the first cycle of a reset was accepted by its
+       ready flop and lost by the logic behind it, and an AXI write could
+       complete without a response.
+     - medium
+     - Ready flops enter reset one cycle before the logic behind them and
+       leave it one cycle after (one ``clk_ctl`` cycle for the AXI4-Lite
+       readies).
+     - ``test=main_reset``, ``test=ctl_reset``
+   * - L4
+     - An acknowledge raised early by stage 6 was taken as soon as its
+       request rose, and an acknowledge stuck high hung every later drain.
+     - low
+     - An acknowledge counts only if it rises while its request is high.
+       Early, late-falling and orphan acknowledges set a sticky error, and the
+       wait for all acknowledges low is bounded.
+     - ``test=drain_errors``, the drain model (``make model``), testbench
+       assertion on drain turn-around (2 cycles)
+   * - L5
+     - A page at base 250 with bound 1,024 put a write at shadow index 4,200,
+       which wrapped onto another page's group.
+     - low
+     - A write is shadowed only if ``base*16 + a[9:0] < 4096``, and the
+       others are counted.
+     - ``test=page_map``
+   * - B1
+     - A cycle model of the pacing put 352 of the 544 beats of a full save at
+       the port 13 to 18 cycles after their row read, and 19 at 8 lanes.
+     - high
+     - Fixed with L1.
+     - the pacing model (``make model``), RTL assertion on beat latency in
+       ``test=workload``
+   * - B2
+     - The ceiling of 98,000 cells lets synthesis pass at 147,000, three
+       times the estimate.
+     - medium
+     - None. The locked ceiling is twice the estimate because synthesis
+       settings alone move the count by half. Every synthesis records its
+       count against 49,000, ``COMPACT_LANES`` is set to come nearest, and
+       the outline is fixed from the real count at RTL freeze.
+     - the runs table in runs/
+   * - B3
+     - The plan named ``BUFx2_ASAP7_75t_L`` as the port driver and the draft
+       limits the RVT cell, so constraints written to the plan failed every
+       input.
+     - low
+     - The limits name ``BUFx2_ASAP7_75t_L``.
+     - sign-off timing in ``make signoff``
+   * - B4
+     - The limits held skew only at the port registers and judged IR drop at
+       the typical corner, while the targets hold at SS.
+     - low
+     - Power and drop are judged at SS (0.63 V). Skew and insertion to every
+       flop and macro clock pin are measured by the project's clock report,
+       because sign-off measures skew only at port registers.
+     - the clock report script in ``make signoff`` (later stage)
+   * - O1
+     - A single dirty register in row 0 waited in the assembler while the
+       scanner read the 63 empty rows, and reached the port 73 cycles after
+       its row read.
+     - high
+     - Fixed with L1. A 64-bit summary of the rows that hold a dirty bit lets
+       the scanner skip empty rows and end at the last dirty one. A path from
+       the assembler straight to the port was not taken, because every beat
+       passes through the staging buffer.
+     - RTL assertion on beat latency in ``test=sparse``
+   * - O2
+     - A control read of the map window during a sparse save met the save's
+       map read in the same cycle.
+     - medium
+     - Fixed with L2.
+     - ``test=page_map`` (map reads during a save)
+   * - O3
+     - A full context of 4,352 words fills 544 beats, so an end-marker beat
+       made the record 545 beats long.
+     - low
+     - No end-marker beat. The last beat is padded with zero words, a zero
+       word where a header is due ends the record, and the length in beats is
+       reported.
+     - ``test=workload`` (SAVE_LENGTH of 544)
+   * - O4
+     - A command processor that must finish its writes before the stages can
+       drain deadlocked against an intake stalled from the start of the drain.
+     - medium
+     - The intake accepts writes during the drain and stalls from its end,
+       and the scan starts once the accepted writes have reached the banks and
+       the bitmap.
+     - ``test=commands``, ``test=random +seed=2``
+   * - R1
+     - A full record fills its last beat, so no zero word follows it, and a
+       restore that looked for one read past the record.
+     - high
+     - The restore reads exactly RESTORE_LENGTH beats, and ends earlier at a
+       zero word where a header is due.
+     - ``test=restore_length``, ``test=workload``
+   * - R2
+     - After ``rst_n`` aborted a restore with reads outstanding, the next
+       restore took the old record's returns as its first beats.
+     - high
+     - The count of owed reads is kept through ``rst_n`` alone, and that many
+       returns are accepted and discarded before a new read is issued.
+     - ``test=main_reset``
+   * - R3
+     - The bitmap macro keeps its bits through reset while the row summary is
+       cleared, so a later write to such a row made the save emit the stale
+       registers as well.
+     - high
+     - INIT clears the bitmap with 64 row writes after every main-domain
+       reset, with the intake stalled and commands rejected until IDLE.
+     - ``test=main_reset``
+   * - R4
+     - With register 0x0403 of page 1 dirty in group 0, a remap that put page
+       2 at base 0 let a write to 0x0805 take over the group's owner, and the
+       restore wrote page 1's value to 0x0803.
+     - medium
+     - Page map writes are rejected while any row is dirty, answered with
+       SLVERR and error MAP.
+     - ``test=page_map``

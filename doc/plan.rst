@@ -1,0 +1,614 @@
+Garcinia-CTX plan
+=================
+
+Garcinia-CTX (``gctx``) keeps a shadow copy of the context registers that the
+command processor writes. When its graphics engine is preempted, the block
+saves the dirty part of the shadow to memory as a packed record, and later
+restores a record by rewriting the shadow and replaying the registers
+downstream. The chip carries four copies, one per graphics engine. Each is a
+flat block on ASAP7 at 1.06 GHz (943 ps) with about 49,000 standard cells and
+20 SRAM macros.
+
+The ports, the control registers, the record format and the ordering and reset
+rules are given in the Garcinia-CTX interface specification. Figures marked as
+planned are derived here and will be replaced by the measured figures in runs/
+as the runs are made.
+
+
+Normal operation
+----------------
+
+Shadowing
+~~~~~~~~~
+
+Every write accepted on the register intake is looked up in the page map by
+its page, the top six address bits (``a[15:10]``). The map entry gives the
+page a shadow base in 16-register groups and a bound in registers. A write
+that falls inside its page and inside the 4,096-register shadow is stored at
+shadow index ``s = base*16 + a[9:0]``, which is bank ``s[3:0]`` and entry
+``s[11:4]``. In the same cycle the write sets bit ``s`` of the dirty bitmap
+(row ``s[11:6]``, column ``s[5:0]``) with a masked write, marks its row in a
+64-bit row summary held in flops, and writes ``a[15:4]`` into the owner table
+entry of its group. Other writes are accepted and counted, but not shadowed.
+
+A group is the 16 registers that share one entry across the 16 banks. One read
+of all banks returns a whole group (544 bits). The owner table names each
+group by the register address it was written with, and the save does not read
+the page map. Note that the table keeps one address per group, which is why
+map entries whose shadow ranges share a group are not allowed (see the
+interface specification). The hardware does not check this.
+
+An intake write takes four cycles from the port register to the bank: the page
+map read, the index and bound check, a broadcast register toward both bank
+arrays, and the bank write together with the bitmap set and the owner write.
+
+Save
+~~~~
+
+A save starts with a drain of the twelve downstream stages (see `Drain
+sequencing`_). The intake keeps accepting writes during the drain, since the
+command processor may have to send writes before the stages can drain. From
+the end of the drain to the end of the save the intake is stalled, and the
+scan starts once every accepted write has reached the banks and the bitmap.
+
+The scanner then walks the groups in ascending order, skips empty rows by the
+summary, and issues each group that holds a dirty register. An issued group is
+read from all 16 banks at once, compacted into a 32-bit header followed by its
+dirty registers in bank order, and packed eight words to a 256-bit beat. Beats
+pass through the staging buffer to the memory write port at consecutive
+32-byte addresses from the record base. A full context is 256 groups of 17
+words, which is 544 beats (17,408 bytes), and it leaves at one beat a cycle.
+The save leaves the banks, the bitmap and the owner table unchanged.
+
+Restore
+~~~~~~~
+
+A restore drains the stages unless their requests are still held from the
+save, clears the bitmap with 64 row writes, and reads the record back in beat
+order into reserved staging entries. The expander parses it into one register
+a cycle. Each register is written into the shadow through the intake write
+path at the index that the page map gives now, which sets its dirty bit and
+owner again, and it leaves on the replay port in record order. The replayed
+writes pass through the drained stages, whose requests stay high until the
+last replay transfer is accepted and then fall together.
+
+
+Units
+-----
+
+One module is one file. Each macro sits behind a wrapper (``gctx_sram_bank``,
+``gctx_sram_map``, ``gctx_sram_bitmap``, ``gctx_sram_stage``) whose macro
+instance is ``u_macro``. Clock gates are ``gctx_clock_gate`` around
+``ICGx1_ASAP7_75t_L``, with the gate's SE pin on ``scan_en``, and reset
+synchronizers are ``gctx_reset_sync``. The flow scripts find objects by the
+instance names below and by macro master.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_clocks``
+     - ``gctx_clocks``
+     - reset synchronizers, control clock divider (``u_ctl_gate``), ``ctl_phase``
+   * - ``u_axi``
+     - ``gctx_axi``
+     - AXI4-Lite slave and the control and status registers, on ``clk_ctl``
+   * - ``u_ctrl``
+     - ``gctx_ctrl``
+     - main sequencer (idle, init, drain, save, restore, clear), intake stall, drain release
+   * - ``u_drain_seq``
+     - ``gctx_drain_seq``
+     - twelve request and acknowledge pairs in pipeline order
+   * - ``u_intake``
+     - ``gctx_intake``
+     - intake skid buffer, page map (``u_map``), bound check, shadow write for intake and restore
+   * - ``gen_slice[0..15].u_slice``
+     - ``gctx_bank_slice``
+     - one bank (``u_sram``) with its address, write and read registers and parity
+   * - ``u_bitmap``
+     - ``gctx_bitmap``
+     - bitmap macro (``u_sram``), row summary, bit set, row read, clear
+   * - ``u_owner``
+     - ``gctx_owner``
+     - owner table, 256 entries of 12 bits in flops
+   * - ``u_scanner``
+     - ``gctx_scanner``
+     - bitmap walk, group issue, issue pacing
+   * - ``u_compactor``
+     - ``gctx_compactor``
+     - compaction network of ``COMPACT_LANES`` lanes
+   * - ``u_assembler``
+     - ``gctx_assembler``
+     - packs headers and words into 256-bit beats
+   * - ``u_staging``
+     - ``gctx_staging``
+     - two staging macros (``u_sram_even``, ``u_sram_odd``) alternating by entry, used by save and restore
+   * - ``u_mem``
+     - ``gctx_mem``
+     - write addresses, read requests into reserved entries, return capture, owed-read count
+   * - ``u_expander``
+     - ``gctx_expander``
+     - parses the record into one register a cycle
+   * - ``u_replay``
+     - ``gctx_replay``
+     - replay port with skid buffer
+
+
+Save pipeline
+-------------
+
+The save runs one stage a cycle.
+
+=====  ==============================================================================
+Stage  Work
+=====  ==============================================================================
+0      bitmap row read
+1      next dirty group found, owner read, pacing decision, group issued
+2      group address registered in both arrays, header formed, compaction selects
+       precomputed from the dirty mask
+3      bank read
+4      slice read register, parity check
+5      compaction, after the wire from the slice to the center
+6      assembler merge, beat emitted
+7      staging write
+8      staging read
+9      memory write port register
+=====  ==============================================================================
+
+Stage 1 follows a macro read and its logic is kept short. The owner entries of
+the row's four groups are selected in stage 0 from the row address, which
+leaves stage 1 a choice of one in four.
+
+Beat latency
+~~~~~~~~~~~~
+
+The latency of a beat counts from the read of the bitmap row of the group that
+completes it. The scanner reads a group's row again in the cycle before it
+issues the group, also while pacing holds the group back. An issued group
+therefore follows a read of its row by one cycle. Because the assembler holds
+at most 24 words, one group completes at most three beats, and they leave the
+assembler in consecutive cycles. The worst case is a full group of 17 words
+(header and 16 registers) that joins 7 held words:
+
+=====  ====================================================================
+Cycle  Event
+=====  ====================================================================
+0      row read
+1      group issued
+2      address in both arrays, header formed
+3      bank read
+4      slice read register
+5      compaction
+6      merge to 24 words, first beat emitted
+7      second beat emitted, first beat written to staging
+8      third beat emitted, first beat read from staging
+9      first beat in the port register, third beat written to staging
+10     third beat read from staging
+11     third beat in the port register
+=====  ====================================================================
+
+The third beat reaches the memory port at cycle 11, one cycle inside the
+specification's 12. The bound holds for a save during which ``mem_wr_ready``
+stays high. It cannot be restated by subtracting the stalled cycles, because a
+stall leaves the staging buffer holding more beats for the rest of the save.
+For example, two stalled cycles at beat 10 of a full save put all later beats
+at the port two cycles late (13 for the worst case) although no stall falls
+within their own latency. The RTL assertion on beat latency (12 cycles) is
+therefore armed when a save starts and disarmed for the rest of that save at
+the first cycle in which ``mem_wr_valid`` is high and ``mem_wr_ready`` is low.
+
+Pacing and throughput
+~~~~~~~~~~~~~~~~~~~~~
+
+Nothing between stage 2 and stage 9 can stall. The scanner models the
+assembler's occupancy (up to 24 words) and the free staging entries (128
+beats), and issues a group only when its words and its beats will fit when
+they arrive. Memory backpressure fills the staging buffer and then stops
+issue. The pacing is model-checked cycle by cycle with the assembler and
+staging credits (``make model``).
+
+In a full save the scanner issues a group every two cycles and skips one cycle
+in each eight groups. Eight groups bring 136 words in 17 cycles, which is one
+beat a cycle. The first beat reaches the port at cycle 9 after the first row
+read, and the 544th follows 543 cycles later, within the specification's 550.
+
+The staging buffer is a ring of 128 entries, even entries in ``u_sram_even``
+and odd ones in ``u_sram_odd``. Each macro has a single port, and a write and
+a read in the same cycle must use different macros. Without backpressure a
+beat is read one cycle after it is written and the two do not meet. After a
+stall they can meet on one macro. The write then goes first and the read waits
+one cycle, because the write cannot wait. This costs port cycles only while
+beats are left queued from a stall.
+
+Restore path
+------------
+
+``u_mem`` reserves a staging entry before it issues each read request, which
+gives each return a place, and it keeps the count of reads owed by the memory
+client. Returns are captured in the port register beside the south edge and
+written into their entries in request order. The expander holds two beats and
+reads the next beat from staging while it parses the current one. It can take
+a header and the register behind it in the same cycle. Neither a header nor a
+beat boundary costs a cycle. A full restore of 4,096 registers takes 4,095
+cycles from the first to the last replay transfer against the specification's
+4,160.
+
+Each register goes to the intake write path and to the replay skid buffer
+together, and ``replay_ready`` low stops the expander. The bitmap clear ends
+before the first restored write. The count of owed reads survives a reset of
+``rst_n`` alone, and that many returns are accepted and discarded after the
+reset before a new request is issued. How a record ends and what happens to
+beats past its end are given in the interface specification.
+
+
+Drain sequencing
+----------------
+
+The drain sequencer raises ``drain_req[0]``, waits for ``drain_ack[0]``, and
+goes on in pipeline order to stage 11. An acknowledge counts only if it rises
+while its request is high, as seen at the capture flop beside its pin. After
+``drain_ack[11]`` the stages are drained and the requests stay high (held)
+until the last replay transfer of a restore is accepted or a release command
+arrives. Before a new drain the sequencer waits for all acknowledges to be
+low, for a bounded time. The handshake is model-checked with three stages and
+both resets (``make model``).
+
+The turn-around from one acknowledge to the next request is two cycles:
+
+==========  =================================================================
+Clock edge  Event
+==========  =================================================================
+n           ``drain_ack[i]`` first sampled high by its capture flop
+n+1         decision flop records that stage ``i`` has acknowledged
+n+2         ``drain_req[i+1]`` rises at its port flop
+==========  =================================================================
+
+The capture and request flops sit beside the east pins, since the drain ports
+leave only 405 ps inside the block. The decision takes the cycle between them,
+which also keeps the port flops free of logic. A testbench assertion checks
+the two cycles at each step of a drain.
+
+
+Compaction lanes
+----------------
+
+You set the lane count of the compaction network with ``COMPACT_LANES``. The
+architecture accepts 8 to 16, and 16 is planned. At 16 lanes the scanner
+issues one group a cycle, and each lane selects one of the 16 bank words. At 8
+lanes the scanner issues one half-group a cycle, each lane selects among the 8
+banks of a half, and the compaction output register holds 9 words instead of
+17.
+
+The choice costs nothing in a full save, because 512 half-group issues fit in
+the 543 cycles that the beat rate needs anyway. Sparse saves take up to twice
+as long at 8 lanes. A save of 256 groups that each hold one dirty register in
+each half issues for 256 cycles at 16 lanes and 512 at 8. The worst-case beat
+latency stays at 11 cycles, because the assembler limit of 24 words still
+allows at most three pending beats. At 8 lanes the select inputs fall from
+8,192 to 2,048 and the output register from 544 to 288 flops, a planned saving
+of about 4,000 cells. Trial synthesis gives the real figure, and the value
+that comes nearest to 49,000 cells is kept.
+
+
+Memories
+--------
+
+=============  =====================  =====  ============  ==========  ===========
+Role           Macro                  Count  Size (um)     Area (um2)  Signal pins
+=============  =====================  =====  ============  ==========  ===========
+state bank     ``fakeram7_256x34``    16     8.93 x 42.0   6,000.96    79
+page map       ``fakeram7_64x28``     1      14.63 x 6.0   87.78       65
+dirty bitmap   ``fakeregfile_64x64``  1      8.36 x 28.0   234.08      208
+staging        ``fakeram7_64x256``    2      33.25 x 46.8  3,112.20    521
+total                                 20                   9,435.02
+=============  =====================  =====  ============  ==========  ===========
+
+The banks, the map and the staging macros have one port each. The bitmap has
+one read port and one write port with a bit mask, each with its own clock pin
+(``rclk``, ``wclk``), and both are on ``clk`` like the other macro clock pins.
+In the R0 orientation all signal pins lie on the macro's west edge on M4. The
+power pins are M4 stripes across the whole macro, and M1 to M4 are obstructed
+over it. M5 and above cross it freely. The staging macro's 521 pins on one
+46.8 um edge take more than half of the M4 tracks along that edge. Each macro
+clock pin loads 25 fF, the load of about fifty flop clock pins.
+
+The Liberty views are typical only and do not change with corner. They give
+218 ps from clock to output and 50 ps of setup and hold. Timing applies a 10%
+derate to them (240 ps and 55 ps), and figures that rest on them are
+estimates. The project writes its own simulation model for each wrapper,
+because the kit's models are missing or have other ports.
+
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the 943 ps main clock. ``clk_ctl`` (1,886 ps) is ``clk`` through
+the divider's clock gate ``u_clocks.u_ctl_gate``, whose enable toggles each
+cycle, and it is defined as a generated clock on the GCLK pin of the gate's
+cell ``u_cell``. Its rising edges coincide with every second rising edge of
+``clk``, and its high time is that of ``clk``. Paths between the two clocks
+are timed at one main period, with hold at the common edge. Control-domain
+signals that the main domain reads stay stable for two main cycles, and
+main-domain events reach the control domain as levels or sticky bits rather
+than one-cycle pulses. ``ctl_phase`` is a flop on ``clk`` that is high in the
+``clk`` cycle that ends on a ``clk_ctl`` rising edge.
+
+``rst_n`` resets the main domain and ``ctl_rst_n`` the control domain. Both
+are asynchronous and active low at the pins. Each is synchronized on ``clk``
+by two flops and then used as a synchronous reset, because the ASAP7 scan
+flops have no reset pin. A short chain of stages behind each synchronizer lets
+the ready flops of a port enter reset one cycle before the logic behind them
+and leave it one cycle after. No transfer is then accepted into logic that is
+in reset. The main-domain readies use stages 1 to 3 and the logic stage 2. The
+AXI4-Lite readies, which are on ``clk_ctl``, enter reset two ``clk`` cycles
+before their logic and leave it two cycles after (stages 1 to 5, logic on
+stage 3). With one ``clk`` cycle between them, the ready could take its reset
+on an edge that ``clk_ctl`` does not have, and then the ready and the logic
+behind it would enter reset at the same ``clk_ctl`` edge.
+
+While both resets are asserted the divider passes each ``clk`` pulse. The
+control domain's synchronous reset then acts, and ``ctl_phase`` stays high.
+The divider starts dividing when the first reset is released, and a reset of
+one domain alone leaves its phase as it was. The paths from ``rst_n`` and
+``ctl_rst_n`` to the first synchronizer flops are the only false paths,
+because those pins are asynchronous.
+
+=====  ===========  ========  ========================================
+Mode   ``scan_en``  ``clk``   ``clk_ctl``
+=====  ===========  ========  ========================================
+func   0            943 ps    1,886 ps, divided
+shift  1            10 ns     10 ns, every gate forced on
+=====  ===========  ========  ========================================
+
+In ``shift`` all clock gates are on, the divider's included, and both clocks
+are ``clk``. The design has full scan in 16 chains balanced within 10%,
+stitched by location after the first global placement. With about 9,000 flops
+planned, a chain holds about 560. The ASAP7 scan flops (SDFH) have only a QN
+output, and the chains invert. ``scan_out`` is tied low in the RTL until the
+chains are stitched.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The planned cell area comes from about 9,000 scan flops, of which 3,072 form
+the owner table, and about 40,000 other cells. At 0.36 um2 for an ``SDFHx1``
+and an average of 0.075 um2 for the rest, that is 3,280 um2 plus 3,000 um2, or
+about 6,300 um2. Utilization counts the macros and the cells against the core.
+The core area is then (9,435 + 6,300) / 0.52 = 30,260 um2. Twice as wide as
+tall, the core is 246.24 um by 123.12 um (4,560 sites by 456 rows), or 30,317
+um2. The taps add about 0.4% of utilization. The die equals the core. The
+outline is recomputed from the first synthesized cell area and fixed at RTL
+freeze.
+
+Regions
+~~~~~~~
+
+::
+
+                       north: AXI4-Lite, clk, resets, ctl_phase, scan
+   +-------+-----------------+--------------------------+-----------------+-------+
+   |intake | banks 0-3       | AXI, control registers   | banks 8-11      | drain |
+   |page   |                 | scanner, bitmap, owner   |                 | seq   |
+   |map    | banks 4-7       | compaction, assembler    | banks 12-15     |       |
+   |replay |                 | expander                 |                 |       |
+   |       |                 | [stage A] ch [stage B]   |                 |       |
+   |       |                 | memory port registers    |                 |       |
+   +-------+-----------------+--------------------------+-----------------+-------+
+   west: intake, replay      south: memory client           east: drain pairs
+
+==============  ==================  ==========  ================================================
+Region          x (um)              Width (um)  Contents
+==============  ==================  ==========  ================================================
+west column     0 to 16.00          16.00       intake, page map, replay
+west array      16.00 to 79.80      63.80       banks 0 to 7, two tiles across, two rows
+center          79.80 to 166.44     86.64       control, scanner, bitmap, owner table,
+                                                compaction, assembler, expander, staging pair
+east array      166.44 to 230.24    63.80       banks 8 to 15, mirror image of the west array
+east column     230.24 to 246.24    16.00       drain sequencer
+==============  ==================  ==========  ================================================
+
+The arrays span y = 19.44 to 103.44 um, which leaves strips of 19.44 um below
+and 19.68 um above them for logic. In the center the memory port registers
+take the south strip (y = 0 to 14.04 um), the staging pair stands on it (y =
+14.04 to 60.84 um), and the logic of the center fills the rest. The layout is
+symmetric about x = 123.12 um. Bank ``i`` of the west array and bank ``i+8``
+of the east array lie at mirrored places. Both halves of the 544-bit read bus
+then have equal length to the compaction network. Macro origins are snapped to
+the placement grid by the floorplan script.
+
+Pair tiles
+~~~~~~~~~~
+
+Each array holds eight banks in two rows of two pair tiles. In a tile the left
+bank is placed MY and the right bank R0, and both face their pins into a
+common channel of 14.04 um. The channel holds both bank slices, and at that
+width its rows get taps. A tile is 8.93 + 14.04 + 8.93 = 31.90 um wide and
+42.0 um tall. Tiles abut back to back, where the banks have no pins, and leave
+no row between them.
+
+Each tile is the same design unit, with the same placement and the same clock
+delay, in the manner of the super pixel of *Design Methodology: ASICs with
+complex in-pixel processing for Pixel Detectors* (sections Development Flow
+and Super Column / Super Pixel Architecture). As the super pixel does there,
+the tile groups identical units with their routing channel so that they behave
+alike, and it exists only as a design aid. The RTL has 16 slices and no tile.
+The floorplan script places the two slices of one tile and copies their
+relative placement to the other seven, mirrored in the east array. Synthesis
+keeps the slice boundary, because the copy needs all slices to map to the same
+cells.
+
+Fit
+~~~
+
+The widths add up to the outline, 16.00 + 63.80 + 86.64 + 63.80 + 16.00 =
+246.24 um. The staging pair takes 2 x 33.25 = 66.50 um of the center, which
+leaves a 20.14 um channel between the two pin edges, 6.14 um more than the 14
+um that taps need. The staging macro on the west is placed MY and the one on
+the east R0. Both pin edges face the channel, which holds the staging
+registers.
+
+The smallest width that holds the same arrangement is 14.63 (page map) + 63.80
++ 80.50 (staging pair and a 14 um channel) + 63.80 + 14.00 = 236.73 um, 9.51
+um under the planned outline. At 52% utilization and a 2:1 outline that width
+needs a cell area of about 5,140 um2, 82% of the planned figure. If synthesis
+comes in below that, the arrays and the staging pair no longer fit side by
+side. The height check is easier. The arrays need 84.0 um plus two strips of
+14 um, 112 um in all, against 123.12 um.
+
+The page map is placed MY at the west edge, with its pins facing the intake.
+The 1.37 um left beside it is too narrow for taps and gets a placement
+blockage. The bitmap is placed in the center above the staging channel, with
+its pins facing the scanner, and any row beside it under 14 um is blocked.
+Macros keep R0 or MY.
+
+Pins
+~~~~
+
+=====  ===============================================  ====  ==========
+Edge   Interface                                        Pins  Layers
+=====  ===============================================  ====  ==========
+south  memory write, read request, read return          598   M5, M7
+west   register intake, replay                          100   M4, M6
+east   drain pairs                                      24    M4, M6
+north  AXI4-Lite, clock, resets, ``ctl_phase``, scan    143   M5, M7
+=====  ===============================================  ====  ==========
+
+The memory pins spread over the 86.64 um of the center's south edge, above
+which their port registers stand. On M5 alone at every third track (0.144 um)
+they would take 86.1 um. The script alternates M5 and M7 instead, which gives
+each layer a pitch of about 0.29 um. Pins are placed by script in the order of
+the logic behind them, and each port register sits beside its pin.
+
+
+Clock tree
+----------
+
+The clock enters at the north center (x = 123.12 um). A trunk runs down the
+center line to the middle of the arrays and splits into four branches, to the
+west array, the east array, the control region and the staging region. Each
+array branch feeds one leaf in the channel of each tile, and the leaf drives
+both bank clock pins and the flops of both slices. Since the tiles are the
+same and the east tiles mirror the west ones, each leaf sees the same load and
+wire, and the tree only has to balance its branches. The trunk follows the
+fan-out from the center described in *Design Methodology: ASICs with complex
+in-pixel processing for Pixel Detectors* (section Clock distribution and
+buffer tree synthesis). The longest route, to an outer tile, is about 175 um
+(61 um of trunk, 75 um of branch and 37 um to the leaf), and about 250 ps of
+insertion is planned for it.
+
+Macro clock pins are balanced with the flops around them rather than left on a
+separate macro tree. A macro input needs 55 + 8 = 63 ps of hold, while a macro
+output has at least 196 ps of clock to output (218 ps less the 10% derate)
+against 8 ps. The macro clock pins are therefore set up to 30 ps early where a
+macro input needs the hold margin, which costs those paths nothing in setup
+because their registers sit beside the pins. The ``clk_ctl`` gate sits near
+the root, and its small tree in the control region is balanced to the ``clk``
+leaves. Hold at the common edge then needs little padding.
+
+=================================================  =========================
+Target                                             Figure
+=================================================  =========================
+insertion to every flop and macro clock pin, clk   at most 350 ps
+insertion on clk_ctl                               at most 420 ps
+skew                                               at most 80 ps
+hold buffers                                       under 10% of standard-cell
+                                                   area (630 um2 planned)
+=================================================  =========================
+
+About 1,410 macro input pins and 400 input ports may take hold buffers. At two
+``HB1xp67`` cells (0.058 um2) a macro pin and one a port, they come to about
+190 um2, a planned 3% of the cell area. The project's clock report gives the
+insertion, the skew, the hold-buffer share and the arrival spread of each
+macro group (west banks, east banks, staging, bitmap, page map).
+
+
+Power grid and IR drop
+----------------------
+
+At the slow corner the supply is 0.63 V, and the static drop is held within 3%
+per rail, 18.9 mV on VDD and on VSS. The macro powers are the specification's,
+and the cells are planned at as much again until the workload run gives their
+figure.
+
+=========================  ==========  ============
+Load                       Power (mW)  Current (mA)
+=========================  ==========  ============
+16 state banks at 3.0      48.0        76.2
+2 staging buffers at 6.0   12.0        19.0
+bitmap                     1.5         2.4
+page map                   1.5         2.4
+cells (planned)            63.0        100.0
+total                      126.0       200.0
+=========================  ==========  ============
+
+Over the 30,317 um2 core that is about 4.2 W/mm2. Signals use M1 to M7, and
+power uses M8 and M9 above the cell rails and the macros' M4 stripes.
+
+=====  ==========  =====================================  ========  ==============================
+Layer  Direction   Use                                    Width     Pitch
+=====  ==========  =====================================  ========  ==============================
+M9     vertical    VDD and VSS pairs, the block's pins    0.48 um   three pairs a tile (over each
+                                                                    bank and in the channel),
+                                                                    10.83 um in the center, one
+                                                                    pair in each side column
+M8     horizontal  VDD and VSS pairs joining the M9 mesh  0.48 um   20.52 um (76 rows)
+M5     vertical    straps over each macro, from its M4    narrow    under the M9 pairs over the
+                   stripes to M9                                    macro
+M1,M2  horizontal  cell rails                             0.018 um  0.54 um
+=====  ==========  =====================================  ========  ==============================
+
+There are 22 M9 pairs in all. The straps stay under 0.5 um wide, below the
+wide-metal spacing step. The cell rails reach M9 by via stacks where an M9
+strap crosses them. Since there are no rails over the macros, no stack lands
+where the read bus crosses the banks.
+
+The drop is estimated from the platform's RC figures. A single-cut stack from
+M1 to M9 is 98 ohm. The M9 straps meet the VDD rails at about 3,250 places
+where cells are placed. The 100 mA of the cells gives about 31 uA a stack and
+3.0 mV. The rails between stacks add about 1.0 mV. A hot spot at three times
+the average density, such as the compaction network, comes to about 12 mV.
+Each bank draws 4.8 mA through two M5 straps and each staging macro 9.5 mA
+through six, about 2.5 mV. These estimates leave about 7 mV of the 18.9 mV per
+rail. The first drop analysis replaces them, and where it finds more drop,
+sparse straps below M8 are added outside the read bus.
+
+
+Budgets
+-------
+
+Port budgets count from the mean clock arrival at the port registers.
+
+===========================================  =========================================
+Budget                                       Figure
+===========================================  =========================================
+setup at SS, 0.63 V, 100 C, 5% OCV           943 - 28 = 915 ps a cycle
+logic after a macro read                     943 - 28 - 240 = 675 ps less setup
+intake and replay ports                      943 - 380 - 28 = 535 ps inside the block
+memory ports                                 943 - 470 - 28 = 445 ps inside
+drain ports                                  943 - 510 - 28 = 405 ps inside
+AXI4-Lite ports                              1,886 - 850 - 28 = 1,008 ps inside
+``ctl_phase``                                943 - 471.5 - 28 = 443.5 ps inside
+scan ports in shift                          10,000 - 4,000 - 28 = 5,972 ps inside
+beat latency                                 11 of 12 cycles, worst case
+drain turn-around                            2 of 2 cycles
+full save                                    544 beats, 543 of 550 cycles first to last
+full restore                                 4,096 registers, 4,095 of 4,160 cycles
+cells                                        49,000 planned, ceiling 98,000
+SLVT                                         at most 28% of cells, LVT unrestricted
+hold buffers                                 3% planned, under 10% of cell area
+clock insertion and skew                     250 ps planned of 350 ps (420 ps on
+                                             ``clk_ctl``), skew at most 80 ps
+static IR drop                               about 12 mV planned of 18.9 mV per rail
+===========================================  =========================================
+
+The paths that use the 675 ps after a macro read are the page map read into
+the index and bound check, and the bitmap row read into the group search in
+stage 1. The cell ceiling in the limits is twice the estimate because
+synthesis settings alone move the count by half. You will find the count of each synthesis in runs/, recorded against 49,000.
