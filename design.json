@@ -65,7 +65,19 @@
     ],
     "data": [],
     "seconds": 40,
-    "plusargs": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=sparse",
+      "+test=parity",
+      "+test=drain_errors",
+      "+test=page_map",
+      "+test=main_reset",
+      "+test=ctl_reset",
+      "+test=restore_length",
+      "+test=commands",
+      "+test=random +seed=2"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -280,7 +280,14 @@ Stages are drained in order, 0 to 11.
    are held high (`STATUS.HELD`).
 
 An acknowledge that rises while its request is low, or falls while its
-request is high, sets `ERROR.DRAIN_PROTOCOL`, at any time. An acknowledge
+request is high, sets `ERROR.DRAIN_PROTOCOL`, at any time, also while
+`rst_n` is asserted. The block judges each acknowledge edge that it samples
+at rising edge n against the request that it drove between edges n-2 and
+n-1, because a stage answers from a flop. An acknowledge that rises in the
+same cycle as its request is therefore early, and one that falls in the
+cycle after its request falls is on time. A stage must raise its
+acknowledge from a flop fed by its request, and never after the request
+has fallen. An acknowledge
 that was already high when its request rose does not count: the block
 waits for it to fall and rise again, and you can end the wait with
 `CTRL.RELEASE`.

@@ -181,6 +181,7 @@ module gctx #(
     .clk               (clk),
     .scan_en           (scan_en),
     .main_reset        (main_reset),
+    .full_reset        (full_reset),
     .request_valid     (request_valid),
     .request_kind      (request_kind),
     .request_command   (request_command),
@@ -230,6 +231,7 @@ module gctx #(
   gctx_drain_seq u_drain_seq (
     .clk            (clk),
     .main_reset     (main_reset),
+    .full_reset     (full_reset),
     .start          (drain_start),
     .release_all    (drain_release),
     .drain_ack      (drain_ack),
@@ -573,7 +575,8 @@ module gctx #(
       end
       if (port_load && !restore_mode) begin
         tag_read_q <= tag_read_q + 5'd1;
-        if (unstalled_q)
+        // skip the check while the reset pin is low, since flops start at random
+        if (unstalled_q && rst_n)
           assert (latency <= 16'd12)
             else $error("save beat %0d reached the memory port %0d cycles after its row read", tag_read_q, latency);
       end

@@ -4,6 +4,7 @@ module gctx_ctrl (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        main_reset,
+  input  logic        full_reset,
 
   input  logic        request_valid,
   input  logic [1:0]  request_kind,
@@ -284,6 +285,8 @@ module gctx_ctrl (
   end
 
   // stretch main events to two cycles so the control domain sees each one
+  // Only a reset of both domains clears the stretch, because an event raised during or just before
+  // rst_n alone must still reach ERROR.
   logic [3:0] event_now;
   logic [3:0] event_q;
   logic [3:0] event_hold_q;
@@ -291,7 +294,7 @@ module gctx_ctrl (
   assign event_now = {record_event, parity_event, drain_timeout, drain_protocol};
 
   always_ff @(posedge clk) begin
-    if (main_reset) begin
+    if (full_reset) begin
       event_q <= 4'd0;
       event_hold_q <= 4'd0;
     end else begin

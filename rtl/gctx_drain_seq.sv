@@ -3,6 +3,7 @@
 module gctx_drain_seq (
   input  logic        clk,
   input  logic        main_reset,
+  input  logic        full_reset,
   input  logic        start,
   input  logic        release_all,
   input  logic [11:0] drain_ack,
@@ -25,16 +26,21 @@ module gctx_drain_seq (
   logic [9:0]  wait_count_q;
   logic [11:0] ack_q;
   logic [11:0] ack_prev_q;
+  logic [11:0] req_delay_q;
   logic [11:0] req_seen_q;
   logic [11:0] req_q;
   logic        timeout_q;
   logic        protocol_q;
 
   // capture acknowledges and the requests they answered
+  // A stage's flop samples drain_req one edge after the request flop, and the capture flop takes
+  // its acknowledge one edge later. Each edge is therefore judged against the request two cycles
+  // back. These flops have no reset because the judge must keep working while rst_n is asserted.
   always_ff @(posedge clk) begin
     ack_q <= drain_ack;
     ack_prev_q <= ack_q;
-    req_seen_q <= req_q;
+    req_delay_q <= req_q;
+    req_seen_q <= req_delay_q;
   end
 
   logic [11:0] ack_rise;
@@ -111,8 +117,10 @@ module gctx_drain_seq (
   end
 
   // flag acknowledges that rise early or fall while requested
+  // Only a reset of both domains clears the flag, because an early rise during rst_n alone must
+  // still reach ERROR.
   always_ff @(posedge clk) begin
-    if (main_reset)
+    if (full_reset)
       protocol_q <= 1'b0;
     else
       protocol_q <= ((ack_rise & ~req_seen_q) | (ack_fall & req_seen_q)) != 12'd0;
