@@ -253,8 +253,10 @@ Replay runs at one register a cycle while `replay_ready` is high: a full
 record of 4,096 registers takes at most 4,160 cycles from the first replay
 transfer to the last. When the last replay transfer has been accepted, the
 drain requests fall together and the block returns to idle. A restore with
-`RESTORE_LENGTH` of 0 ends as soon as its drain has ended, and releases the
-requests at once.
+`RESTORE_LENGTH` of 0 leaves the dirty bitmap as it is, ends as soon as its
+drain has ended, and releases the requests at once. `INJECT.PARITY`
+applies to restored writes as to any other shadowed write, and restored
+writes that the page map does not shadow are counted in `UNSHADOWED`.
 
 Software must program the same page map for a restore as for the save.
 
@@ -302,8 +304,9 @@ Control registers
 
 The registers are on the AXI4-Lite port at 32-bit aligned byte addresses.
 The block serves one write and one read at a time, and the two may overlap.
-Byte strobes are honoured on read-write registers. An access to an
-unlisted address is answered with SLVERR, and a read of it returns 0. A
+Byte strobes are honoured on read-write registers. Address bits 1:0 are
+ignored. An access to an unlisted address is answered with SLVERR, and a
+read of it returns 0. A
 read of a register in the same cycle as a write to it returns the old
 value.
 
@@ -361,7 +364,11 @@ value.
      - Page map entry p (p = 0 to 63): bit 31 valid, [23:16] base,
        [10:0] bound. Other bits read 0.
 
-Fields not listed read 0 and ignore writes. Registers reset to 0. The page
+Fields not listed read 0 and ignore writes. A write to a read-only
+register is answered OKAY and has no effect. `CTRL`, `ERROR`, `BASE_LO`,
+`BASE_HI`, `RESTORE_LENGTH` and `INJECT` are control registers, reset to 0
+by `ctl_rst_n`. `STATUS`, `SAVE_LENGTH` and `UNSHADOWED` show main-domain
+state and are reset to 0 by `rst_n`. The page
 map is not a register file with a reset: it is cleared (every entry
 invalid) by the initialization that follows a reset in which both resets
 were asserted together, and a reset of either domain alone leaves it as it
@@ -370,7 +377,8 @@ is.
 A command written to `CTRL` is taken by the main domain before the write
 response is given, so a `STATUS` read issued after the response sees it.
 The block latches `BASE` and `RESTORE_LENGTH` when it takes a command.
-`ERROR.COMMAND` is set, and the write has no other effect, when:
+A `CTRL` write with no command bit set does nothing. `ERROR.COMMAND` is
+set, the write is answered OKAY, and it has no other effect, when:
 
 - more than one command bit is set,
 - SAVE, RESTORE or CLEAR is written while the block is not idle,
@@ -384,8 +392,11 @@ RELEASE is taken while idle (it drops held requests) and during a drain
 Page map access
 ^^^^^^^^^^^^^^^
 
-The page map can be read at any time, including during a save, which reads
-no page map. A write to `MAP[p]` is taken only while the block is idle, no
+The page map can be read at any time while the main domain is out of
+reset, including during a save, which reads no page map. While `rst_n` holds
+the main domain in reset, a page map read is answered with SLVERR and
+returns 0, and a page map write is answered with SLVERR and sets
+`ERROR.MAP`. A write to `MAP[p]` is taken only while the block is idle, no
 register is dirty and no intake write is still on its way to the shadow.
 Otherwise, or when not all four byte strobes are set, the write is ignored,
 answered with SLVERR, and sets `ERROR.MAP`. To remap a page that holds dirty
@@ -414,7 +425,9 @@ Resets
 
 Each reset is asserted asynchronously at its pin, synchronized to `clk`
 inside the block and applied synchronously. Hold each reset low for at
-least 4 cycles of `clk`. The readies of a port leave their reset one
+least 4 cycles of `clk`. The main domain is in reset (its readies low) from
+the sixth rising edge of `clk` after `rst_n` falls at the latest, and the
+control domain from the eighth after `ctl_rst_n` falls. The readies of a port leave their reset one
 cycle of the port's clock after the logic behind them, and take it one
 cycle before, so that no port accepts a transfer while the logic behind it
 is in reset. For the AXI4-Lite port that cycle is a `clk_ctl` cycle.
