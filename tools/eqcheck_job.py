@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""Equivalence job for the placed netlist."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+
+def strip_scan_outputs(text):
+    """Turn the scan_out port of gctx into a wire, since the reference has no such port."""
+    header = re.search(r"module\s+gctx\s*\((.*?)\);", text, re.S)
+    if not header:
+        sys.exit("eqcheck job: no module gctx in the netlist")
+    ports = [port.strip() for port in header.group(1).split(",")]
+    if "scan_out" not in ports:
+        sys.exit("eqcheck job: the netlist has no scan_out port")
+    ports.remove("scan_out")
+    text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
+    text, count = re.subn(r"^(\s*)output(\s+\[15:0\]\s+scan_out\s*;)", r"\1wire\2", text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit("eqcheck job: no declaration of scan_out in the netlist")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--wall", type=int, default=1200)
+    parser.add_argument("--findings", required=True, help="findings of the reference")
+    parser.add_argument("libraries", nargs="+")
+    args = parser.parse_args()
+
+    out = pathlib.Path(args.out)
+    netlist = strip_scan_outputs(pathlib.Path(args.netlist).read_text())
+    (out / "in" / "net.v").write_text(netlist)
+    print(f"eqcheck job: {args.netlist} with scan_out taken off, {len(args.libraries)} libraries")
+
+    # An x that the RTL leaves open may take any value in the netlist.
+    kinds = {line.split()[0] for line in pathlib.Path(args.findings).read_text().splitlines() if line.strip()}
+    open_values = sorted(kinds & {"x", "undriven", "full_case", "parallel_case"})
+    golden_x = "dont_care" if open_values else "free"
+    print(f"eqcheck job: golden_x {golden_x}" + (f", the RTL leaves {', '.join(open_values)}" if open_values else ""))
+
+    libraries = ", ".join(f"'{library}'" for library in args.libraries)
+    job = f"""input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'gctx'
+verilog_design2_top: 'gctx'
+liberty_files: [{libraries}]
+mode: replace
+golden_x: {golden_x}
+coarse_cells: true
+clock: ['clk']
+control_rule: off
+constants: {{scan_en: 0}}
+hints: ['in/stages']
+threads: {args.threads}
+budget_wall_s: {args.wall}
+report_json: 'report.json'
+"""
+    (out / "job.yaml").write_text(job)
+
+
+if __name__ == "__main__":
+    main()
