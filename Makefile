@@ -1,0 +1,108 @@
+# Garcinia-CTX build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci-flow
+
+BUILD := build
+FLOW_BUILD := $(BUILD)/flow
+FUNC_SDC := constraints/gctx_func.sdc
+COMPACT_LANES ?=
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# design sources, as design.json lists them
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# slow-corner libraries, LVT first and the macros last
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_MASTERS := fakeram7_256x34 fakeram7_64x28 fakeregfile_64x64 fakeram7_64x256
+EQUIV_LIBS = $(foreach flavor,LVT RVT SLVT, \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib) \
+    $(foreach master,$(MACRO_MASTERS),$(LIB_DIR)/$(master).lib)
+
+include tools/tools.mk
+include murphi/model.mk
+-include tb/tb.mk
+
+# Rewrite a stamp only when the checksums of its inputs change, so that a stage is redone after
+# a change of content and never for a newer date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "tools: $(TOOL_VERSIONS)"; echo "COMPACT_LANES=$(COMPACT_LANES)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+FLOORPLAN_SCRIPTS := flow/run.tcl flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+    flow/pins.tcl flow/power.tcl flow/checks.tcl
+PLACE_SCRIPTS := flow/run.tcl flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl \
+    flow/checks.tcl
+
+.PHONY: synth floorplan place ci-flow eqcheck check-floorplan check-floorplan-bad pictures FORCE
+
+# synthesis
+synth: $(FLOW_BUILD)/synth/gctx.v
+
+$(FLOW_BUILD)/synth.stamp: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+
+$(FLOW_BUILD)/synth/gctx.v: $(FLOW_BUILD)/synth.stamp
+	$(run_synthesis)
+
+# floorplan, pins, power grid and scan flops
+floorplan: $(FLOW_BUILD)/floorplan.odb
+
+$(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth/gctx.v FORCE
+	$(call stamp,$(FLOW_BUILD)/synth/gctx.v $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) tools/tools.mk)
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
+	$(call run_layout,floorplan)
+
+# placement and scan chains
+place: $(FLOW_BUILD)/placed.odb
+
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/floorplan.odb $(FUNC_SDC) $(PLACE_SCRIPTS) tools/tools.mk)
+
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/place.stamp
+	$(call run_layout,place,$(FLOW_BUILD)/floorplan.odb)
+
+# pictures of both stages
+pictures: $(FLOW_BUILD)/floorplan.png $(FLOW_BUILD)/placed.png
+
+$(FLOW_BUILD)/floorplan.png: $(FLOW_BUILD)/floorplan.odb flow/image.tcl
+	$(call run_picture,$(FLOW_BUILD)/floorplan.def,$@)
+
+$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.odb flow/image.tcl
+	$(call run_picture,$(FLOW_BUILD)/placed.def,$@)
+
+# equivalence of the last netlist with the RTL
+eqcheck: $(FLOW_BUILD)/equivalence.pass
+
+$(FLOW_BUILD)/equivalence.stamp: $(FLOW_BUILD)/placed.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/placed.v design.json $(RTL_FILES) $(EQUIV_SCRIPTS) tools/tools.mk)
+
+$(FLOW_BUILD)/equivalence.pass: $(FLOW_BUILD)/equivalence.stamp
+	$(run_equivalence)
+	@touch $@
+
+# floorplan and scan targets
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --limits signoff/gctx.limits.toml
+
+check-floorplan: $(FLOW_BUILD)/placed.odb
+	$(CHECK_FLOORPLAN) --floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def
+
+# The bad case must fail, so this target passes only if the check rejects it.
+check-floorplan-bad:
+	@if $(CHECK_FLOORPLAN) --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def; then \
+	    echo "check-floorplan-bad: the bad case passed the check"; exit 1; \
+	else echo "check-floorplan-bad: the bad case was rejected, as it must be"; fi
+
+# the flow in continuous integration, through global placement
+ci-flow: place check-floorplan
+	@echo "ci-flow: passed"

@@ -1,0 +1,52 @@
+# Garcinia-CTX flow settings
+
+# design
+set design_top gctx
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set thread_count 8
+set bank_master fakeram7_256x34
+set map_master fakeram7_64x28
+set bitmap_master fakeregfile_64x64
+set stage_master fakeram7_64x256
+
+# floorplan
+set core_utilization 0.52
+set core_aspect 2.0
+# The margin is a whole number of rows, sites and M4 tracks, so that macros flush with the
+# south edge have their pins on the tracks.
+set core_margin 2.16
+set bank_channel 14.04
+set stage_channel 14.04
+set array_row_gap 14.04
+set edge_strip_min 14.04
+set macro_halo 1.0
+# Taps every 25 um keep every cell within the 30 um that the kit allows.
+set tap_distance 25
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_corner_avoidance 2.0
+
+# power grid
+set rail_width 0.018
+set strap_width 1.6
+set strap_spacing 1.0
+set strap_pitch_m8 21.6
+set strap_pitch_m9 10.8
+set strap_offset 1.5
+set rail_strap_width 0.12
+set rail_strap_spacing 0.072
+set rail_strap_pitch 10.8
+set rail_strap_offset 0.3
+set macro_strap_width 0.12
+set macro_strap_pitch 2.16
+set macro_strap_offset 1.08
+set pin_layer_supply M9
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set scan_chain_count 16
+set scan_balance 0.10
