@@ -106,3 +106,26 @@ check-floorplan-bad:
 # the flow in continuous integration, through global placement
 ci-flow: place check-floorplan
 	@echo "ci-flow: passed"
+
+# project checks that the sign-off command does not make
+include signoff/checks.mk
+
+# sign-off command, by group
+SIGNOFF_CONFIG := signoff/gctx.toml
+SIGNOFF_JOBS := 8
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: test-model signoff-function signoff-early ci
+
+test-model:
+	python3 -m pytest -q tests
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
+signoff-early: $(FLOW_BUILD)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+
+# continuous integration: the test command that the README names
+ci: test-model signoff-function ci-flow eqcheck check-floorplan-bad signoff-early check-figures
+	@echo "ci: passed"

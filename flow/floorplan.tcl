@@ -14,7 +14,7 @@ proc size_um {inst} {
     list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]
 }
 
-# size the core from the synthesized area
+# size the core from the cell area with the scan flops in
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

@@ -7,8 +7,8 @@ source $flow_dir/setup.tcl
 switch $flow_stage {
     floorplan {
         set saved floorplan
-        source $flow_dir/floorplan.tcl
         source $flow_dir/scan_swap.tcl
+        source $flow_dir/floorplan.tcl
         source $flow_dir/pins.tcl
         source $flow_dir/power.tcl
         source $flow_dir/checks.tcl

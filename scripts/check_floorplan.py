@@ -138,7 +138,7 @@ def check_floorplan(check, layout, sizes, settings, macros):
     check.expect(abs(float(settings["core_utilization"][0]) * 100 - SPEC_UTILIZATION) < 0.01,
                  f"settings give utilization {settings['core_utilization'][0]}, not {SPEC_UTILIZATION / 100}")
 
-    # count scan flops at the size of the flop they replaced, and leave the taps out
+    # count the scan flops at their own size, and leave the taps out
     cell_area = 0.0
     macro_area = 0.0
     for name, (master, _, _) in layout.components.items():
@@ -146,8 +146,6 @@ def check_floorplan(check, layout, sizes, settings, macros):
         if name in macros:
             macro_area += width * height
         elif not master.startswith("TAPCELL"):
-            plain = re.sub(r"^SDFHx(\d)", r"DFFHQNx\1", master)
-            width, height = sizes.get(plain, (width, height))
             cell_area += width * height
     utilization = 100 * (cell_area + macro_area) / (core_width * core_height)
     check.note(f"starting utilization {utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
