@@ -58,3 +58,11 @@ define run_equivalence
 	    || status=$$?; tail -5 $(realpath $(FLOW_BUILD))/eqcheck.log | sed 's/^/eqcheck: /'; \
 	    if [ $$status -ne 0 ]; then echo "eqcheck: failed with exit $$status"; exit 1; fi
 endef
+
+# one analysis of a saved stage: FLOW_DB gives the stage, flow/NAME.tcl the analysis
+define run_analysis
+	@echo "$(1): $(PNR_TOOL), log $(FLOW_BUILD)/$(1).log"
+	@FLOW_OUT=$(FLOW_BUILD) FLOW_SDC=$(FUNC_SDC) FLOW_DB=$(2) $(PNR_TOOL) -exit flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 \
+	    || { grep -h 'ERROR\|Error\|^ir:' $(FLOW_BUILD)/$(1).log | tail -20; exit 1; }
+	@grep -h '^$(1):' $(FLOW_BUILD)/$(1).log
+endef
