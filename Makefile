@@ -129,3 +129,10 @@ signoff-early: $(FLOW_BUILD)/placed.odb
 # continuous integration: the test command that the README names
 ci: test-model signoff-function ci-flow eqcheck check-floorplan-bad signoff-early check-figures
 	@echo "ci: passed"
+
+# static IR drop of the placed design
+.PHONY: ir
+ir: $(FLOW_BUILD)/ir.rpt
+
+$(FLOW_BUILD)/ir.rpt: $(FLOW_BUILD)/placed.odb flow/ir.tcl flow/setup.tcl flow/settings.tcl signoff/gctx.limits.toml
+	$(call run_analysis,ir,$(FLOW_BUILD)/placed.odb)

@@ -147,3 +147,89 @@ puts [format "floorplan: edge strips %.2f um, bank channels %.2f um, staging cha
 # cut the rows round the macros and place the taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# collect the cells of each slice
+# A gate from synthesis joins a slice when every cell across its inputs, or every cell across
+# its outputs, is of that slice. Nets to ports or wider than slice_net_fanout (clock, scan
+# enable, broadcast buses) tie nothing, and buffers stay free for the wires to the center.
+set slice_of {}
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    if {[regexp {^gen_slice\\?\[([0-9]+)\\?\]\.u_slice\.} [$inst getName] -> index]} {
+        dict set slice_of $inst $index
+    } elseif {[regexp {^_[0-9]+_$} [$inst getName]] && ![regexp {^(BUF|HB)} [$master getName]]} {
+        lappend candidates $inst
+    }
+}
+set named_count [dict size $slice_of]
+set neighbours {}
+foreach inst $candidates {
+    set across {inputs {} outputs {}}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]
+            || [llength [$net getITerms]] > $slice_net_fanout + 1} {
+            continue
+        }
+        set side [expr {[$iterm isOutputSignal] ? "outputs" : "inputs"}]
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst && [$other isOutputSignal] == ($side eq "inputs")} {
+                dict lappend across $side [$other getInst]
+            }
+        }
+    }
+    dict set neighbours $inst $across
+}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst $candidates {
+        if {[dict exists $slice_of $inst]} {
+            continue
+        }
+        foreach side {inputs outputs} {
+            set slices [lsort -unique [lmap other [dict get $neighbours $inst $side] {
+                expr {[dict exists $slice_of $other] ? [dict get $slice_of $other] : "none"}
+            }]]
+            if {[llength $slices] == 1 && $slices ne "none"} {
+                dict set slice_of $inst $slices
+                set changed 1
+                break
+            }
+        }
+    }
+}
+
+# fence the two slices of each tile into its channel
+# Every fence is found from its own pair of banks, so the fences are the same box in every
+# tile and mirror each other between the arrays.
+set tile_members {}
+dict for {inst index} $slice_of {
+    dict lappend tile_members [expr {$index / 2 * 2}] $inst
+}
+set fence_sizes {}
+for {set index 0} {$index < 16} {incr index 2} {
+    set box_a [[dict get $banks $index] getBBox]
+    set box_b [[dict get $banks [expr {$index + 1}]] getBBox]
+    set left [expr {min([$box_a xMax], [$box_b xMax])}]
+    set right [expr {max([$box_a xMin], [$box_b xMin])}]
+    set bottom [$box_a yMin]
+    set top [$box_a yMax]
+    set region [odb::dbRegion_create $block tile_$index]
+    odb::dbBox_create $region $left $bottom $right $top
+    set group [odb::dbGroup_create $region tile_$index]
+    foreach inst [dict get $tile_members $index] {
+        $group addInst $inst
+    }
+    lappend fence_sizes [list [expr {$right - $left}] [expr {$top - $bottom}]]
+}
+if {[llength [lsort -unique $fence_sizes]] != 1} {
+    error "floorplan: the tile fences differ in size: $fence_sizes"
+}
+puts [format "floorplan: 8 tile fences of %.2f x %.2f um, %d slice cells, %d of them gates joined by their nets" \
+    {*}[lmap size [lindex $fence_sizes 0] { expr {double($size) / $dbu} }] [dict size $slice_of] \
+    [expr {[dict size $slice_of] - $named_count}]]

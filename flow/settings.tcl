@@ -3,7 +3,8 @@
 # design
 set design_top gctx
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set thread_count 8
+# Runs beside others can take fewer threads through FLOW_THREADS.
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set bank_master fakeram7_256x34
 set map_master fakeram7_64x28
 set bitmap_master fakeregfile_64x64
@@ -22,6 +23,7 @@ set edge_strip_min 14.04
 set macro_halo 1.0
 # Taps every 25 um keep every cell within the 30 um that the kit allows.
 set tap_distance 25
+set slice_net_fanout 32
 
 # pins
 set pin_layers_horizontal {M4 M6}
@@ -32,17 +34,23 @@ set pin_corner_avoidance 2.0
 set rail_width 0.018
 set strap_width 1.6
 set strap_spacing 1.0
-set strap_pitch_m8 21.6
+set strap_pitch_m8 10.8
 set strap_pitch_m9 10.8
 set strap_offset 1.5
 set rail_strap_width 0.12
 set rail_strap_spacing 0.072
 set rail_strap_pitch 10.8
 set rail_strap_offset 0.3
-set macro_strap_width 0.12
+set macro_strap_width 0.216
 set macro_strap_pitch 2.16
 set macro_strap_offset 1.08
+# Four rows of cuts from M5 to M8 hold the bitmap, the densest macro, within its share of drop.
+set macro_via_rows 4
 set pin_layer_supply M9
+
+# static IR drop at the slow corner
+set ir_supply 0.63
+set ir_activity 0.1
 
 # placement
 set signal_layers M2-M7
