@@ -331,22 +331,24 @@ module gctx #(
   logic [5:0]  bitmap_read_row;
   logic [63:0] bitmap_read_data;
   logic [63:0] summary;
+  logic [7:0]  summary_groups;
   logic [5:0]  owner_row;
   logic [47:0] owners;
 
   gctx_bitmap u_bitmap (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .main_reset  (main_reset),
-    .mark_valid  (mark_valid),
-    .mark_index  (mark_index),
-    .clear_start (clear_start),
-    .clear_busy  (clear_busy),
-    .read_enable (bitmap_read_enable),
-    .read_row    (bitmap_read_row),
-    .read_data   (bitmap_read_data),
-    .summary     (summary),
-    .dirty       (dirty)
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .main_reset     (main_reset),
+    .mark_valid     (mark_valid),
+    .mark_index     (mark_index),
+    .clear_start    (clear_start),
+    .clear_busy     (clear_busy),
+    .read_enable    (bitmap_read_enable),
+    .read_row       (bitmap_read_row),
+    .read_data      (bitmap_read_data),
+    .summary        (summary),
+    .summary_groups (summary_groups),
+    .dirty          (dirty)
   );
 
   gctx_owner u_owner (
@@ -376,6 +378,7 @@ module gctx #(
     .main_reset     (main_reset),
     .start          (save_start),
     .summary        (summary),
+    .summary_groups (summary_groups),
     .read_enable    (bitmap_read_enable),
     .read_row       (bitmap_read_row),
     .read_data      (bitmap_read_data),

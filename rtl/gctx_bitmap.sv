@@ -15,6 +15,7 @@ module gctx_bitmap (
   output logic [63:0] read_data,
 
   output logic [63:0] summary,
+  output logic [7:0]  summary_groups,
   output logic        dirty
 );
 
@@ -85,18 +86,23 @@ module gctx_bitmap (
     .write_mask    (write_mask)
   );
 
-  // track dirty rows in flops
+  // track dirty rows, and groups of eight rows, in flops
   logic [63:0] summary_q;
+  logic [7:0]  summary_groups_q;
 
   always_ff @(posedge clk) begin
-    if (main_reset || clear_start)
+    if (main_reset || clear_start) begin
       summary_q <= 64'd0;
-    else if (set_valid_q)
+      summary_groups_q <= 8'd0;
+    end else if (set_valid_q) begin
       summary_q[set_row_q] <= 1'b1;
+      summary_groups_q[set_row_q[5:3]] <= 1'b1;
+    end
   end
 
   assign clear_busy = clear_busy_q;
   assign summary = summary_q;
+  assign summary_groups = summary_groups_q;
   assign dirty = summary_q != 64'd0;
 
 endmodule

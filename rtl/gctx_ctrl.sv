@@ -308,7 +308,8 @@ module gctx_ctrl (
   assign request_error = request_error_q;
   assign request_read_word = map_read_word;
   assign intake_stall = state_q != STATE_IDLE && state_q != STATE_DRAIN;
-  assign restore_mode = state_q == STATE_RESTORE;
+  // Leave the intake path to the intake until the writes taken during the drain have left it.
+  assign restore_mode = state_q == STATE_RESTORE && step_q != STEP_SETTLE;
   assign drain_start = drain_start_q;
   assign drain_release = release_q;
   assign clear_start = clear_start_q;

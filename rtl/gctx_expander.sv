@@ -169,9 +169,7 @@ module gctx_expander (
       inflight_q <= fetch;
       if (fetch)
         fetched_q <= fetched_q + 10'd1;
-      if (ended_q)
-        consumed_q <= fetched_q - 10'(inflight_q);
-      else if (step_over)
+      if (step_over)
         consumed_q <= consumed_q + 10'd1;
       if (header_emit)
         expect_header_q <= (word0[15:0] & ~(16'd1 << bank)) == 16'd0;
@@ -200,26 +198,35 @@ module gctx_expander (
   logic current_clk;
   logic following_clk;
 
+  // Open both beat gates during reset as well, so the beats in view clear.
   gctx_clock_gate u_current_gate (
     .clk       (clk),
-    .enable    (current_load || current_from_following),
+    .enable    (current_load || current_from_following || main_reset),
     .scan_en   (scan_en),
     .gated_clk (current_clk)
   );
 
   gctx_clock_gate u_following_gate (
     .clk       (clk),
-    .enable    (following_load),
+    .enable    (following_load || main_reset),
     .scan_en   (scan_en),
     .gated_clk (following_clk)
   );
 
+  // choose the source by following_valid_q alone, since a beat in view always moves up before a
+  // new one, and the choice then stays clear of the parse
   always_ff @(posedge current_clk) begin
-    current_q <= current_load ? stage_read_data : following_q;
+    if (main_reset)
+      current_q <= '0;
+    else
+      current_q <= following_valid_q ? following_q : stage_read_data;
   end
 
   always_ff @(posedge following_clk) begin
-    following_q <= stage_read_data;
+    if (main_reset)
+      following_q <= '0;
+    else
+      following_q <= stage_read_data;
   end
 
   // hold each register for the shadow write path and the replay port

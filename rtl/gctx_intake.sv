@@ -80,28 +80,40 @@ module gctx_intake (
   logic head_clk;
   logic skid_clk;
 
+  // Every gate of the write path also opens during reset, so its registers clear and no
+  // power-up value reaches the bank pins.
   gctx_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load),
+    .enable    (head_load || main_reset),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
   gctx_clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (skid_load),
+    .enable    (skid_load || main_reset),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_addr_q <= skid_valid_q ? skid_addr_q : reg_in_addr;
-    head_data_q <= skid_valid_q ? skid_data_q : reg_in_data;
+    if (main_reset) begin
+      head_addr_q <= '0;
+      head_data_q <= '0;
+    end else begin
+      head_addr_q <= skid_valid_q ? skid_addr_q : reg_in_addr;
+      head_data_q <= skid_valid_q ? skid_data_q : reg_in_data;
+    end
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_addr_q <= reg_in_addr;
-    skid_data_q <= reg_in_data;
+    if (main_reset) begin
+      skid_addr_q <= '0;
+      skid_data_q <= '0;
+    end else begin
+      skid_addr_q <= reg_in_addr;
+      skid_data_q <= reg_in_data;
+    end
   end
 
   // invalidate every page after a reset of both domains, which leaves the map unknown
@@ -186,14 +198,19 @@ module gctx_intake (
 
   gctx_clock_gate u_lookup_gate (
     .clk       (clk),
-    .enable    (source_valid),
+    .enable    (source_valid || main_reset),
     .scan_en   (scan_en),
     .gated_clk (lookup_clk)
   );
 
   always_ff @(posedge lookup_clk) begin
-    lookup_addr_q <= source_addr;
-    lookup_data_q <= source_data;
+    if (main_reset) begin
+      lookup_addr_q <= '0;
+      lookup_data_q <= '0;
+    end else begin
+      lookup_addr_q <= source_addr;
+      lookup_data_q <= source_data;
+    end
   end
 
   // check the bound and form the shadow index
@@ -273,38 +290,53 @@ module gctx_intake (
 
   gctx_clock_gate u_west_gate (
     .clk       (clk),
-    .enable    (write_load),
+    .enable    (write_load || main_reset),
     .scan_en   (scan_en),
     .gated_clk (west_clk)
   );
 
   gctx_clock_gate u_east_gate (
     .clk       (clk),
-    .enable    (write_load),
+    .enable    (write_load || main_reset),
     .scan_en   (scan_en),
     .gated_clk (east_clk)
   );
 
   gctx_clock_gate u_mark_gate (
     .clk       (clk),
-    .enable    (write_load),
+    .enable    (write_load || main_reset),
     .scan_en   (scan_en),
     .gated_clk (mark_clk)
   );
 
   always_ff @(posedge west_clk) begin
-    west_index_q <= index_wide[11:0];
-    west_word_q <= word;
+    if (main_reset) begin
+      west_index_q <= '0;
+      west_word_q <= '0;
+    end else begin
+      west_index_q <= index_wide[11:0];
+      west_word_q <= word;
+    end
   end
 
   always_ff @(posedge east_clk) begin
-    east_index_q <= index_wide[11:0];
-    east_word_q <= word;
+    if (main_reset) begin
+      east_index_q <= '0;
+      east_word_q <= '0;
+    end else begin
+      east_index_q <= index_wide[11:0];
+      east_word_q <= word;
+    end
   end
 
   always_ff @(posedge mark_clk) begin
-    mark_index_q <= index_wide[11:0];
-    mark_owner_q <= lookup_addr_q[15:4];
+    if (main_reset) begin
+      mark_index_q <= '0;
+      mark_owner_q <= '0;
+    end else begin
+      mark_index_q <= index_wide[11:0];
+      mark_owner_q <= lookup_addr_q[15:4];
+    end
   end
 
   assign pipe_busy = lookup_valid_q || mark_valid_q || settle_valid_q;

@@ -19,72 +19,90 @@ module gctx_replay (
   output logic        empty
 );
 
-  // queue three entries, the first one at the pins, with a credit each at the expander
-  logic        valid_q [3];
+  // keep the port register and two spare entries behind it, with a credit each at the expander
+  // Every pushed register is written into the spare ring, so that replay_ready only loads the port
+  // register and moves the ring's read pointer. A register that finds the ring empty passes
+  // straight to the port in the same cycle.
+  logic        port_valid_q;
   logic [47:0] port_entry_q;
-  logic [47:0] first_entry_q;
-  logic [47:0] second_entry_q;
-  logic        push;
-  logic        leave;
-  logic        shift_valid [3];
-  logic [2:0]  fill;
+  logic [47:0] spare_even_q;
+  logic [47:0] spare_odd_q;
+  logic [1:0]  spare_head_q;
+  logic [1:0]  spare_tail_q;
   logic        pop_q;
+  logic        push;
+  logic        spare_empty;
+  logic        leave;
+  logic        port_fill;
 
   assign push = register_valid && !map_turn;
-  assign leave = valid_q[0] && replay_ready;
-
-  always_comb begin
-    shift_valid[0] = leave ? valid_q[1] : valid_q[0];
-    shift_valid[1] = leave ? valid_q[2] : valid_q[1];
-    shift_valid[2] = leave ? 1'b0 : valid_q[2];
-    for (int i = 0; i < 3; i++)
-      fill[i] = push && !shift_valid[i] && (i == 0 || shift_valid[i - 1]);
-  end
+  assign spare_empty = spare_head_q == spare_tail_q;
+  assign leave = port_valid_q && replay_ready;
+  assign port_fill = (replay_ready || !port_valid_q) && (push || !spare_empty);
 
   always_ff @(posedge clk) begin
     if (main_reset) begin
-      for (int i = 0; i < 3; i++)
-        valid_q[i] <= 1'b0;
+      port_valid_q <= 1'b0;
+      spare_head_q <= 2'd0;
+      spare_tail_q <= 2'd0;
       pop_q <= 1'b0;
     end else begin
-      for (int i = 0; i < 3; i++)
-        valid_q[i] <= shift_valid[i] || fill[i];
+      port_valid_q <= push || !spare_empty || (port_valid_q && !replay_ready);
+      if (port_fill)
+        spare_head_q <= spare_head_q + 2'd1;
+      if (push)
+        spare_tail_q <= spare_tail_q + 2'd1;
       pop_q <= leave;
     end
   end
 
-  logic [2:0] load;
-  logic [2:0] entry_clk;
+  // write each pushed register into the ring
+  logic [47:0] entry;
+  logic        even_clk;
+  logic        odd_clk;
 
-  assign load[0] = fill[0] || (leave && valid_q[1]);
-  assign load[1] = fill[1] || (leave && valid_q[2]);
-  assign load[2] = fill[2];
+  assign entry = {register_addr, register_data};
 
-  for (genvar i = 0; i < 3; i++) begin : gen_entry
-    gctx_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (load[i]),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk[i])
-    );
+  gctx_clock_gate u_even_gate (
+    .clk       (clk),
+    .enable    (push && !spare_tail_q[0]),
+    .scan_en   (scan_en),
+    .gated_clk (even_clk)
+  );
+
+  gctx_clock_gate u_odd_gate (
+    .clk       (clk),
+    .enable    (push && spare_tail_q[0]),
+    .scan_en   (scan_en),
+    .gated_clk (odd_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    spare_even_q <= entry;
   end
 
-  always_ff @(posedge entry_clk[0]) begin
-    port_entry_q <= fill[0] ? {register_addr, register_data} : first_entry_q;
+  always_ff @(posedge odd_clk) begin
+    spare_odd_q <= entry;
   end
 
-  always_ff @(posedge entry_clk[1]) begin
-    first_entry_q <= fill[1] ? {register_addr, register_data} : second_entry_q;
+  // load the port register from the ring, or straight from the expander
+  logic port_clk;
+
+  gctx_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (port_fill),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_entry_q <= spare_empty ? entry : (spare_head_q[0] ? spare_odd_q : spare_even_q);
   end
 
-  always_ff @(posedge entry_clk[2]) begin
-    second_entry_q <= {register_addr, register_data};
-  end
-
-  assign replay_valid = valid_q[0];
+  assign replay_valid = port_valid_q;
   assign replay_addr = port_entry_q[47:32];
   assign replay_data = port_entry_q[31:0];
   assign pop = pop_q;
-  assign empty = !valid_q[0] && !valid_q[1] && !valid_q[2];
+  assign empty = !port_valid_q && spare_empty;
 
 endmodule

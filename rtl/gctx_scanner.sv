@@ -10,6 +10,7 @@ module gctx_scanner #(
 
   input  logic        start,
   input  logic [63:0] summary,
+  input  logic [7:0]  summary_groups,
 
   output logic        read_enable,
   output logic [5:0]  read_row,
@@ -39,7 +40,6 @@ module gctx_scanner #(
   localparam int SLOTS = 4 * PARTS;
   localparam int SLOT_BITS = PARTS == 2 ? 3 : 2;
   localparam logic [15:0] LOW_BANKS = 16'((32'd1 << LANES) - 1);
-  localparam logic [5:0] CAPACITY = 6'd24;
 
   typedef enum logic [1:0] {
     SCAN_IDLE,
@@ -55,9 +55,12 @@ module gctx_scanner #(
   logic [5:0]           next_row_q;
   logic                 next_valid_q;
   logic [4:0]           occupancy_q;
+  logic [4:0]           added_q;
+  logic                 added_last_q;
+  logic                 closing_q;
   logic [7:0]           credits_q;
   logic [9:0]           beats_q;
-  logic                 last_q;
+  logic [9:0]           beats_next_q;
 
   function automatic logic [4:0] count_ones(input logic [15:0] bits);
     logic [4:0] sum;
@@ -67,36 +70,48 @@ module gctx_scanner #(
     return sum;
   endfunction
 
-  // find the next dirty row after the one queued
-  logic [63:0] rows_after;
-  logic [5:0]  after_row;
-  logic        after_valid;
-  logic [5:0]  first_row;
+  function automatic logic [2:0] lowest(input logic [7:0] bits);
+    logic [2:0] position;
+    position = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i])
+        position = 3'(i);
+    end
+    return position;
+  endfunction
 
-  assign rows_after = summary & ~((64'd2 << next_row_q) - 64'd1);
+  // find the next dirty row after the one queued, first in its own group of eight rows, then in
+  // the first later group that the group summary marks
+  logic [7:0][2:0] group_first;
+  logic [2:0]      queued_group;
+  logic [7:0]      queued_bits;
+  logic [7:0]      later_rows;
+  logic [7:0]      later_groups;
+  logic [2:0]      after_group;
+  logic [2:0]      first_group;
+  logic [5:0]      after_row;
+  logic            after_valid;
+  logic [5:0]      first_row;
 
   always_comb begin
-    after_row = 6'd0;
-    after_valid = 1'b0;
-    first_row = 6'd0;
-    for (int i = 63; i >= 0; i--) begin
-      if (rows_after[i]) begin
-        after_row = 6'(i);
-        after_valid = 1'b1;
-      end
-      if (summary[i])
-        first_row = 6'(i);
-    end
+    for (int g = 0; g < 8; g++)
+      group_first[g] = lowest(summary[8 * g +: 8]);
   end
+
+  assign queued_group = next_row_q[5:3];
+  assign queued_bits = summary[8 * queued_group +: 8];
+  assign later_rows = queued_bits & ~8'((9'd2 << next_row_q[2:0]) - 9'd1);
+  assign later_groups = summary_groups & ~8'((9'd2 << queued_group) - 9'd1);
+  assign after_group = lowest(later_groups);
+  assign after_row = later_rows != 8'd0 ? {queued_group, lowest(later_rows)} : {after_group, group_first[after_group]};
+  assign after_valid = later_rows != 8'd0 || later_groups != 8'd0;
+  assign first_group = lowest(summary_groups);
+  assign first_row = {first_group, group_first[first_group]};
 
   // split the row into slots, a slot being a group or one half of it
   logic [SLOTS-1:0]      slot_dirty;
   logic [SLOTS-1:0]      slot_header;
   logic [SLOTS-1:0][4:0] slot_words;
-  logic [SLOTS-1:0]      slot_fit;
-  logic [5:0]            room;
-
-  assign room = CAPACITY - {1'b0, occupancy_q};
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
@@ -112,7 +127,6 @@ module gctx_scanner #(
       slot_dirty[k] = part_bits != 16'd0;
       slot_header[k] = (k % PARTS == 0) || (group_bits & LOW_BANKS) == 16'd0;
       slot_words[k] = count_ones(part_bits) + {4'd0, slot_header[k]};
-      slot_fit[k] = {1'b0, slot_words[k]} <= room;
     end
   end
 
@@ -139,18 +153,60 @@ module gctx_scanner #(
     end
   end
 
+  // bring the assembler model up to date with the words issued in the cycle before
+  // The model adds the words of an issue one cycle after it, so the dirty count of a row never
+  // meets the pacing decision or a counter in the cycle of its read. The beat that the model
+  // emits here belongs to the cycle before, and the credit check takes it off credits_q first.
+  logic [5:0] total;
+  logic       flushing;
+  logic       emit_full;
+  logic       emit_pad;
+  logic       emit;
+  logic [4:0] occupancy_now;
+
+  assign total = {1'b0, occupancy_q} + {1'b0, added_q};
+  assign flushing = closing_q || added_last_q;
+  assign emit_full = total >= 6'd8;
+  assign emit_pad = !emit_full && flushing && total != 6'd0;
+  assign emit = emit_full || emit_pad;
+
+  always_comb begin
+    occupancy_now = total[4:0];
+    if (emit_full)
+      occupancy_now = total[4:0] - 5'd8;
+    else if (emit_pad)
+      occupancy_now = 5'd0;
+  end
+
   // pace issue by the assembler occupancy and the staging credits
-  logic       running;
-  logic       credit_ok;
-  logic       issue;
-  logic       hold;
-  logic       stay;
-  logic       is_last;
-  logic       move;
+  // A slot is issued only where the largest slot of its half would fit in the 24 words, so the
+  // decision needs no count of the slot's registers. A full save issues exactly as with the count,
+  // because its slots are all of the largest size.
+  logic             running;
+  logic [SLOTS-1:0] slot_room;
+  logic             room_ok;
+  logic             credit_ok;
+  logic             issue;
+  logic             hold;
+  logic             stay;
+  logic             is_last;
+  logic             move;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      if (PARTS == 1)
+        slot_room[k] = occupancy_now <= 5'd7;
+      else if (k % PARTS == 0)
+        slot_room[k] = occupancy_now <= 5'(23 - LANES);
+      else
+        slot_room[k] = occupancy_now <= 5'(LANES + 7);
+    end
+  end
 
   assign running = phase_q == SCAN_RUN;
-  assign credit_ok = credits_q >= 8'd3;
-  assign issue = running && reading_q && candidate_found && slot_fit[candidate] && credit_ok;
+  assign room_ok = slot_room[candidate];
+  assign credit_ok = emit ? credits_q >= 8'd4 : credits_q >= 8'd3;
+  assign issue = running && reading_q && candidate_found && room_ok && credit_ok;
   assign hold = running && reading_q && candidate_found && !issue;
   assign stay = hold || (issue && more);
   assign is_last = issue && !more && !next_valid_q;
@@ -186,68 +242,55 @@ module gctx_scanner #(
       next_valid_q <= 1'b0;
     end else if (phase_q == SCAN_START) begin
       next_row_q <= first_row;
-      next_valid_q <= summary != 64'd0;
+      next_valid_q <= summary_groups != 8'd0;
     end else if (move) begin
       next_row_q <= after_row;
       next_valid_q <= after_valid;
     end
   end
 
-  // model the assembler, one beat a cycle
-  logic [5:0] words_issued;
-  logic [5:0] total;
-  logic       flushing;
-  logic       emit_full;
-  logic       emit_pad;
-  logic       emit;
-  logic [4:0] occupancy_next;
-
-  assign words_issued = issue ? {1'b0, slot_words[candidate]} : 6'd0;
-  assign total = {1'b0, occupancy_q} + words_issued;
-  assign flushing = last_q || is_last;
-  assign emit_full = total >= 6'd8;
-  assign emit_pad = !emit_full && flushing && total != 6'd0;
-  assign emit = emit_full || emit_pad;
-
-  always_comb begin
-    occupancy_next = total[4:0];
-    if (emit_full)
-      occupancy_next = total[4:0] - 5'd8;
-    else if (emit_pad)
-      occupancy_next = 5'd0;
-  end
-
+  // step the scan and the assembler model, with the next beat count held ready
   logic done_now;
 
-  assign done_now = running && !reading_q && !next_valid_q && (!last_q || occupancy_q == 5'd0);
+  assign done_now = running && !reading_q && !next_valid_q && (!flushing || occupancy_now == 5'd0);
 
   always_ff @(posedge clk) begin
     if (main_reset) begin
       phase_q <= SCAN_IDLE;
       occupancy_q <= 5'd0;
+      added_q <= 5'd0;
+      added_last_q <= 1'b0;
+      closing_q <= 1'b0;
       credits_q <= 8'(WINDOW);
       beats_q <= 10'd0;
-      last_q <= 1'b0;
+      beats_next_q <= 10'd1;
     end else begin
       case (phase_q)
         SCAN_IDLE, SCAN_DONE: begin
           if (start) begin
             phase_q <= SCAN_START;
             occupancy_q <= 5'd0;
+            added_q <= 5'd0;
+            added_last_q <= 1'b0;
+            closing_q <= 1'b0;
             credits_q <= 8'(WINDOW);
             beats_q <= 10'd0;
-            last_q <= 1'b0;
+            beats_next_q <= 10'd1;
           end
         end
         SCAN_START: begin
           phase_q <= SCAN_RUN;
         end
         default: begin
-          occupancy_q <= occupancy_next;
+          occupancy_q <= occupancy_now;
+          added_q <= issue ? slot_words[candidate] : 5'd0;
+          added_last_q <= is_last;
+          closing_q <= flushing;
           credits_q <= credits_q - {7'd0, emit} + {7'd0, credit_return};
-          beats_q <= beats_q + {9'd0, emit};
-          if (is_last)
-            last_q <= 1'b1;
+          if (emit) begin
+            beats_q <= beats_next_q;
+            beats_next_q <= beats_next_q + 10'd1;
+          end
           if (done_now)
             phase_q <= SCAN_DONE;
         end
@@ -305,16 +348,14 @@ module gctx_scanner #(
   assign finished = phase_q == SCAN_DONE;
   assign total_beats = beats_q;
 
-  // tag each modelled beat with the issue of the group that completes it
+  // tag each modelled beat with the issue of the group that completes it, one cycle back
   logic [15:0] tag_queue_q [3];
   logic [1:0]  tag_count_q;
   logic [1:0]  completed;
+  logic [15:0] issue_time;
 
-  always_comb begin
-    completed = 2'd0;
-    if (issue)
-      completed = 2'(total[5:3] - {1'b0, occupancy_q[4:3]}) + 2'(is_last && total[2:0] != 3'd0);
-  end
+  assign completed = 2'(total[5:3] - {1'b0, occupancy_q[4:3]}) + 2'(added_last_q && total[2:0] != 3'd0);
+  assign issue_time = live_count - 16'd1;
 
   always_ff @(posedge clk) begin
     logic [15:0] queue [4];
@@ -322,10 +363,10 @@ module gctx_scanner #(
     count = {1'b0, tag_count_q};
     for (int i = 0; i < 3; i++)
       queue[i] = tag_queue_q[i];
-    queue[3] = live_count;
+    queue[3] = issue_time;
     for (int i = 0; i < 3; i++) begin
       if (2'(i) < completed) begin
-        queue[count[1:0]] = live_count;
+        queue[count[1:0]] = issue_time;
         count = count + 3'd1;
       end
     end
@@ -340,6 +381,6 @@ module gctx_scanner #(
   end
 
   assign model_beat = running && emit;
-  assign model_beat_tag = tag_count_q == 2'd0 ? live_count : tag_queue_q[0];
+  assign model_beat_tag = tag_count_q == 2'd0 ? issue_time : tag_queue_q[0];
 
 endmodule

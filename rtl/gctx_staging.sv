@@ -21,6 +21,13 @@ module gctx_staging (
   logic       read_valid_q;
   logic       read_odd_q;
 
+  // count both ways ahead of the grant, which comes late in the cycle
+  logic [7:0] stored_up;
+  logic [7:0] stored_down;
+
+  assign stored_up = stored_q + 8'd1;
+  assign stored_down = stored_q - 8'd1;
+
   // let a read yield to a write on its macro, which delays it one cycle at most
   // because the next write goes to the other macro
   assign read_granted = read_request && !(write_valid && write_entry_q[0] == read_entry_q[0]);
@@ -36,10 +43,15 @@ module gctx_staging (
         write_entry_q <= write_entry_q + 7'd1;
       if (read_granted)
         read_entry_q <= read_entry_q + 7'd1;
-      stored_q <= stored_q + 8'(write_valid) - 8'(read_granted);
+      if (write_valid && !read_granted)
+        stored_q <= stored_up;
+      else if (read_granted && !write_valid)
+        stored_q <= stored_down;
       read_valid_q <= read_granted;
     end
-    if (read_granted)
+    if (main_reset)
+      read_odd_q <= 1'b0;
+    else if (read_granted)
       read_odd_q <= read_entry_q[0];
   end
 
