@@ -205,10 +205,15 @@ Pacing and throughput
 
 Nothing between stage 2 and stage 9 can stall. The scanner models the
 assembler's occupancy (up to 24 words) and the free staging entries (128
-beats), and issues a group only when its words and its beats will fit when
-they arrive. Memory backpressure fills the staging buffer and then stops
-issue. The pacing is model-checked cycle by cycle with the assembler and
-staging credits (``make model``).
+beats). So that no pacing decision waits for the bitmap read, the scanner
+adds an issued group's word count to its model one cycle later, and issues
+a group only when the largest group that the half can hold (17 words at 16
+lanes) would fit, whatever its dirty count. Memory backpressure fills the
+staging buffer and then stops issue. The pacing model of ``make model``
+checks the exact rule, in which the group's own word count must fit. The
+rule of the RTL issues a subset of what the exact rule allows, at the same
+pace in a full save, so the model's bounds on occupancy and credits hold for
+it, and the beat latency is held by the RTL assertion in every run.
 
 In a full save the scanner issues a group every two cycles and skips one cycle
 in each eight groups. Eight groups bring 136 words in 17 cycles, which is one
