@@ -110,6 +110,9 @@ ci-flow: place check-floorplan
 # project checks that the sign-off command does not make
 include signoff/checks.mk
 
+# clock tree, routing, finishing and hand-off views
+include flow/backend.mk
+
 # sign-off command, by group
 SIGNOFF_CONFIG := signoff/gctx.toml
 SIGNOFF_JOBS := 8
