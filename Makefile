@@ -73,7 +73,10 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/place.stamp
 	$(call run_layout,place,$(FLOW_BUILD)/floorplan.odb)
 
 # pictures of both stages
-pictures: $(FLOW_BUILD)/floorplan.png $(FLOW_BUILD)/placed.png
+pictures: $(FLOW_BUILD)/floorplan.png $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/final.png
+
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.def flow/image.tcl
+	$(call run_picture,$(FLOW_BUILD)/final.def,$@)
 
 $(FLOW_BUILD)/floorplan.png: $(FLOW_BUILD)/floorplan.odb flow/image.tcl
 	$(call run_picture,$(FLOW_BUILD)/floorplan.def,$@)
@@ -139,3 +142,17 @@ ir: $(FLOW_BUILD)/ir.rpt
 
 $(FLOW_BUILD)/ir.rpt: $(FLOW_BUILD)/placed.odb flow/ir.tcl flow/setup.tcl flow/settings.tcl signoff/gctx.limits.toml
 	$(call run_analysis,ir,$(FLOW_BUILD)/placed.odb)
+
+# full sign-off from a clean checkout: every stage to GDS, the views, the command and the own checks
+# Every part runs even after one has failed, so that one call reports all misses.
+.PHONY: signoff
+signoff: final handoff final.png-picture
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FLOW_BUILD)/final.v CHECK_DEF=$(FLOW_BUILD)/final.def || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see signoff/pending"; exit 1; fi; \
+	echo "signoff: every check passed"
+
+.PHONY: final.png-picture
+final.png-picture: $(FLOW_BUILD)/final.png
