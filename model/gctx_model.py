@@ -180,5 +180,5 @@ def restore(shadow, beats, length):
     shadow.clear()
     result = parse(beats, length)
     for address, data in result.registers:
-        shadow.write(address, data, inject=False)
+        shadow.write(address, data)
     return result

@@ -195,7 +195,6 @@ module gctx_tb;
   int both_low_run = 0;
   int since_both_low = 0;
   bit started = 0;
-  bit dirty_unknown = 0;
   bit reset_watch = 0;
   bit reset_ready_low = 0;
 
@@ -252,6 +251,11 @@ module gctx_tb;
   longint replay_first_cycle = 0;
   longint replay_last_cycle = 0;
   bit replay_reported = 0;
+  int restore_end_beat = -1;
+  int restore_returns = 0;
+  longint restore_end_cycle = -1;
+  longint release_cycle = -1;
+  bit release_reported = 0;
 
   // intake transfers
   int intake_count = 0;
@@ -281,8 +285,9 @@ module gctx_tb;
   bit [39:0] record_base [$];
   int record_length [$];
 
-  // current control register values
+  // current register values
   bit [39:0] base_now = '0;
+  int save_length_now = 0;
 
   // ---------------------------------------------------------------------------
   // Clock
@@ -331,6 +336,7 @@ module gctx_tb;
 
   function automatic void apply_restore(int stall_delay);
     restore_record_error = model.restore(restore_beats, restore_length, replay_expected);
+    restore_end_beat = restore_length > 0 ? record_end_beat(restore_beats, restore_length) : -1;
     restore_applied = 1;
     restore_apply_due = 0;
     replay_reported = 0;
@@ -375,9 +381,9 @@ module gctx_tb;
       fail("ctl_phase did not alternate");
     previous_phase = ctl_phase;
 
-    // Everything stops while rst_n is asserted. The specification fixes no latency, so
-    // allow the two synchronizer flops, one distribution stage and a cycle of slack.
-    if (main_low_run >= 6) begin
+    // Each reset has acted by its bound, the sixth rising edge after rst_n falls and the
+    // eighth after ctl_rst_n falls. A reset falls at a negedge, so edge n shows in sample n+1.
+    if (main_low_run >= 7) begin
       if (reg_in_ready)
         fail("reg_in_ready high while rst_n is asserted");
       if (mem_rsp_ready)
@@ -387,7 +393,7 @@ module gctx_tb;
       if (drain_req != 0)
         fail("drain requests high while rst_n is asserted");
     end
-    if (ctl_low_run >= 8 && (axi_awready || axi_wready || axi_arready))
+    if (ctl_low_run >= 9 && (axi_awready || axi_wready || axi_arready))
       fail("an AXI4-Lite ready is high while ctl_rst_n is asserted");
 
     // The intake ready takes the reset a cycle before the logic behind it, seen here
@@ -409,8 +415,7 @@ module gctx_tb;
     if (main_high_run == 1 && started) begin
       model.clear();
       model.unshadowed = 0;
-      model.unshadowed_known = 1;
-      dirty_unknown = 0;
+      save_length_now = 0;
     end
 
     // stability of the valid outputs
@@ -652,6 +657,7 @@ module gctx_tb;
   endtask
 
   task automatic monitor_restore();
+    longint ready_cycle;
     if (!started)
       return;
 
@@ -663,6 +669,24 @@ module gctx_tb;
         apply_restore(2);
       else if (restore_needs_drain && drain_done_cycle > restore_start_cycle && cycle >= drain_done_cycle + 4)
         apply_restore(0);
+    end
+
+    // Once the beat that ends the record has come back and the last register has left, the
+    // requests fall at once. They never wait for the beats read past the end.
+    if (restore_active && rst_n && mem_rsp_valid && mem_rsp_ready && u_memory.stale == 0) begin
+      restore_returns++;
+      if (restore_returns == restore_end_beat + 1)
+        restore_end_cycle = cycle;
+    end
+    if (restore_active && restore_applied && restore_end_cycle >= 0 && replay_expected.size() == 0
+        && release_cycle < 0) begin
+      ready_cycle = restore_end_cycle > replay_last_cycle ? restore_end_cycle : replay_last_cycle;
+      if (drain_req == 0)
+        release_cycle = cycle - ready_cycle;
+      else if (cycle > ready_cycle + RELEASE_LIMIT && !release_reported) begin
+        fail($sformatf("drain requests still high %0d cycles after the end of the record", cycle - ready_cycle));
+        release_reported = 1;
+      end
     end
 
     // returns owed from before a reset come first
@@ -834,17 +858,16 @@ module gctx_tb;
         fail($sformatf("STATUS.state is %0d, expected idle", status[2:0]));
       if (status[STATUS_HELD] != held)
         fail($sformatf("STATUS.HELD is %0d, expected %0d", status[STATUS_HELD], held));
-      if (!dirty_unknown && status[STATUS_DIRTY] != model.any_dirty())
+      if (status[STATUS_DIRTY] != model.any_dirty())
         fail($sformatf("STATUS.DIRTY is %0d with %0d dirty registers", status[STATUS_DIRTY], model.dirty_count()));
       if (drain_req != (held ? 12'hFFF : 12'h000))
         fail($sformatf("drain requests are 0x%03h while idle, HELD expected %0d", drain_req, held));
+      read_expect(ADDR_SAVE_LENGTH, 32'(save_length_now), "SAVE_LENGTH");
       check_errors();
     endtask
 
     task automatic check_unshadowed();
       bit [31:0] data;
-      if (!model.unshadowed_known)
-        return;
       axi_read(ADDR_UNSHADOWED, data);
       if (data != 32'(model.unshadowed))
         fail($sformatf("UNSHADOWED reads %0d, expected %0d", data, model.unshadowed));
@@ -853,7 +876,6 @@ module gctx_tb;
     task automatic clear_unshadowed();
       axi_write(ADDR_UNSHADOWED, 32'h0);
       model.unshadowed = 0;
-      model.unshadowed_known = 1;
       check_unshadowed();
     endtask
 
@@ -875,7 +897,7 @@ module gctx_tb;
     endtask
 
     task automatic command(input bit [31:0] bits);
-      axi_write(ADDR_CTRL, bits, 4'hF, RESPONSE_ANY);
+      axi_write(ADDR_CTRL, bits);
     endtask
 
     task automatic rejected_command(input bit [31:0] bits, input string why);
@@ -911,6 +933,17 @@ module gctx_tb;
       map_quiet_from = cycle + 8;
       if (data != model.map_word(page))
         fail($sformatf("MAP[%0d] reads 0x%08h, expected 0x%08h", page, data, model.map_word(page)));
+    endtask
+
+    // While rst_n holds the main domain, a map read is refused and returns 0.
+    task automatic map_check_refused(input int page);
+      bit [31:0] data;
+      map_busy++;
+      axi_read(ADDR_MAP + 12'(4 * page), data, RESPONSE_SLVERR);
+      map_busy--;
+      map_quiet_from = cycle + 8;
+      if (data != 0)
+        fail($sformatf("MAP[%0d] read during rst_n returns 0x%08h", page, data));
     endtask
 
     task automatic check_map();
@@ -1073,6 +1106,7 @@ module gctx_tb;
       axi_read(ADDR_SAVE_LENGTH, length);
       if (length != 32'(save_expected.size()))
         fail($sformatf("SAVE_LENGTH reads %0d, expected %0d", length, save_expected.size()));
+      save_length_now = save_expected.size();
       if (!held)
         fail("drain requests not held after a save");
       record_base.push_back(save_base);
@@ -1101,8 +1135,6 @@ module gctx_tb;
         read_expected.push_back(base_now + 40'(k) * 32);
       end
       restore_length = length;
-      if (length == 0)
-        dirty_unknown = 1;
       restore_active = 1;
       restore_applied = 0;
       restore_apply_due = 0;
@@ -1112,6 +1144,11 @@ module gctx_tb;
       replay_count = 0;
       replay_first_cycle = -1;
       replay_last_cycle = -1;
+      restore_end_beat = -1;
+      restore_returns = 0;
+      restore_end_cycle = -1;
+      release_cycle = -1;
+      release_reported = 0;
       drain_allowed = !held;
       command_running = 1;
       if (length == 0)
@@ -1159,6 +1196,8 @@ module gctx_tb;
       else
         note($sformatf("restore of %0d beats at 0x%010h: %0d registers replayed", restore_length, base_now,
                        replay_count));
+      if (release_cycle >= 0)
+        note($sformatf("requests fell %0d cycles after the end of the record", release_cycle));
       check_idle();
     endtask
 
@@ -1171,7 +1210,6 @@ module gctx_tb;
       command_running = 1;
       command(COMMAND_CLEAR);
       model.clear();
-      dirty_unknown = 0;
       expect_state(STATE_CLEAR, "after a clear command");
       wait_idle();
       command_running = 0;

@@ -38,6 +38,8 @@ module gctx_tb_axi (
   longint write_address_cycle = 0;
   longint write_taken_cycle = 0;
   longint read_taken_cycle = 0;
+  longint write_response_cycle = 0;
+  longint read_response_cycle = 0;
 
   initial begin
     axi_awvalid = 0;
@@ -82,6 +84,7 @@ module gctx_tb_axi (
     bit address_done;
     bit data_done;
     bit response_done;
+    bit response_seen;
     int address_delay;
     int data_delay;
     int waited;
@@ -111,6 +114,14 @@ module gctx_tb_axi (
       if (!ctl_rst_n) begin
         lost = 1;
         break;
+      end
+      if (address_done && axi_awready)
+        fail($sformatf("axi_awready high while the write to 0x%03h is served", address));
+      if (data_done && axi_wready)
+        fail($sformatf("axi_wready high while the write to 0x%03h is served", address));
+      if (axi_bvalid && !response_seen) begin
+        write_response_cycle = cycle;
+        response_seen = 1;
       end
       if (axi_awvalid && axi_awready)
         address_done = 1;
@@ -147,6 +158,7 @@ module gctx_tb_axi (
                       output bit lost);
     bit address_done;
     bit data_done;
+    bit response_seen;
     int address_delay;
     int waited;
     lost = 0;
@@ -171,6 +183,12 @@ module gctx_tb_axi (
       if (!ctl_rst_n) begin
         lost = 1;
         break;
+      end
+      if (address_done && axi_arready)
+        fail($sformatf("axi_arready high while the read of 0x%03h is served", address));
+      if (axi_rvalid && !response_seen) begin
+        read_response_cycle = cycle;
+        response_seen = 1;
       end
       if (axi_arvalid && axi_arready) begin
         address_done = 1;

@@ -21,6 +21,7 @@ module gctx_tb_memory (
   // backpressure and latency settings
   int write_percent = 100;
   bit write_hold = 0;
+  bit return_hold = 0;
   int read_percent = 100;
   int return_percent = 100;
   int latency_min = 4;
@@ -100,7 +101,7 @@ module gctx_tb_memory (
         stale--;
       return_taken = 0;
     end
-    if (!mem_rsp_valid && request_address.size() > 0 && request_due[0] <= cycle
+    if (!mem_rsp_valid && !return_hold && request_address.size() > 0 && request_due[0] <= cycle
         && random.chance(return_percent)) begin
       mem_rsp_valid = 1;
       mem_rsp_data = beat(request_address[0]);

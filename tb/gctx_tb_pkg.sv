@@ -14,6 +14,9 @@ package gctx_tb_pkg;
   localparam int FULL_SAVE_LIMIT = 550;
   localparam int FULL_RESTORE_LIMIT = 4160;
   localparam int DRAIN_WAIT_LIMIT = 1024;
+  // The requests fall 4 cycles after the record end. Allow four times that, since the
+  // specification gives no count.
+  localparam int RELEASE_LIMIT = 16;
 
   // control register addresses
   localparam bit [11:0] ADDR_CTRL = 12'h000;
@@ -170,6 +173,19 @@ package gctx_tb_pkg;
     return 0;
   endfunction
 
+  // beat that holds the end of a record of `length` beats: its zero header, else the last beat
+  function automatic int record_end_beat(input beat_t beats [$], input int length);
+    bit [31:0] header;
+    int position = 0;
+    while (position < length * WORDS_PER_BEAT) begin
+      header = beats[position / WORDS_PER_BEAT][32 * (position % WORDS_PER_BEAT) +: 32];
+      if (header == 0)
+        return position / WORDS_PER_BEAT;
+      position += 1 + $countones(header[15:0]);
+    end
+    return length - 1;
+  endfunction
+
   class gctx_model;
     bit [31:0] data [REGISTERS] = '{default: 0};
     bit parity_bad [REGISTERS] = '{default: 0};
@@ -179,7 +195,6 @@ package gctx_tb_pkg;
     bit [7:0] page_base [PAGES] = '{default: 0};
     bit [10:0] page_bound [PAGES] = '{default: 0};
     int unshadowed = 0;
-    bit unshadowed_known = 1;
     bit inject_parity = 0;
 
     function int index(bit [15:0] address);
@@ -275,7 +290,7 @@ package gctx_tb_pkg;
       pack(words, beats);
     endfunction
 
-    // A restore writes with fresh parity. Unshadowed replays make the count unknown.
+    // Restored writes take fresh parity, inverted while INJECT is set, like intake writes.
     function bit restore(input beat_t beats [$], input int length,
                          output register_write_t registers [$]);
       bit record_error;
@@ -285,8 +300,7 @@ package gctx_tb_pkg;
       clear();
       record_error = parse(beats, length, registers);
       foreach (registers[i])
-        if (write(registers[i].address, registers[i].data, 0) < 0)
-          unshadowed_known = 0;
+        void'(write(registers[i].address, registers[i].data, inject_parity));
       return record_error;
     endfunction
   endclass

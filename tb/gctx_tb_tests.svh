@@ -37,6 +37,17 @@
       end
     endtask
 
+    task automatic wait_record_end(input int limit = 5000);
+      longint start = cycle;
+      while (restore_end_cycle < 0) begin
+        @(negedge clk);
+        if (cycle - start > longint'(limit)) begin
+          fail($sformatf("the beat that ends the record did not return within %0d cycles", limit));
+          finish();
+        end
+      end
+    endtask
+
     task automatic wait_acks_low(input int limit = 5000);
       longint start = cycle;
       while (drain_ack != 0) begin
@@ -64,7 +75,8 @@
     function automatic bit [39:0] random_base();
       bit [7:0] high = 8'(random.next());
       bit [15:0] middle = 16'(random.next());
-      return {high, middle, 16'h0};
+      bit [10:0] low = 11'(random.next());
+      return {high, middle, low, 5'h0};
     endfunction
 
     task automatic shuffled_full_writes(input int extra);
@@ -230,6 +242,17 @@
       shuffled_full_writes(0);
       wait_intake();
       save(base + 40'h9_0000);
+
+      // Records across 32 KB, 32 MB and 4 GB boundaries. The bases put the first carry at
+      // odd and at even beat counts from the start.
+      save(40'h00_FFFF_FC00);
+      restore(40'h00_FFFF_FC00, record_length[$]);
+      save(40'h01_0000_7F80);
+      restore(40'h01_0000_7F80, record_length[$]);
+      save(40'h00_0000_7FE0);
+      restore(40'h00_0000_7FE0, record_length[$]);
+      save(40'h03_01FF_FFA0);
+      restore(40'h03_01FF_FFA0, record_length[$]);
       clear();
       save(base + 40'hA_0000);
       axi_read(ADDR_SAVE_LENGTH, length);
@@ -294,9 +317,19 @@
       save(base + 40'h3_0000);
       clear_errors(ERROR_PARITY);
 
-      // a restore writes fresh parity
+      // a restore writes fresh parity, inverted while INJECT is set
       restore(base + 40'h3_0000, record_length[$]);
       save(base + 40'h4_0000);
+      check_errors();
+      set_inject(1);
+      restore(base + 40'h4_0000, record_length[$]);
+      set_inject(0);
+      save(base + 40'h4_8000);
+      if (!save_parity_error)
+        fail("a restore with INJECT set saved no parity error");
+      clear_errors(ERROR_PARITY);
+      restore(base + 40'h4_0000, record_length[$ - 1]);
+      save(base + 40'h4_8000);
       check_errors();
 
       // INJECT holds only its own bit
@@ -544,6 +577,26 @@
       check_unshadowed();
       save(base);
 
+      // map reads while the intake streams writes
+      push_random_writes(600, 10);
+      while (!u_intake.idle())
+        map_check(random.below(PAGES));
+      wait_intake();
+      check_unshadowed();
+      save(base + 40'h0_8000);
+      clear();
+
+      // address bits 1:0 of a map access are ignored
+      map_busy++;
+      axi_write(ADDR_MAP + 12'(4 * 60) + 12'h3, map_word(1, 3, 48));
+      axi_read(ADDR_MAP + 12'(4 * 60) + 12'h2, data);
+      map_busy--;
+      map_quiet_from = cycle + 8;
+      model.set_map_word(60, map_word(1, 3, 48));
+      if (data != map_word(1, 3, 48))
+        fail($sformatf("MAP[60] read at 0x8F2 returns 0x%08h", data));
+      map_write(60, 32'h0, 1);
+
       // control reads of the map window while a save runs
       push_random_writes(1500);
       wait_intake();
@@ -583,6 +636,22 @@
       clear();
       map_write(4, 32'h0, 1);
 
+      // restored writes that the map no longer shadows are counted
+      clear_unshadowed();
+      for (int offset = 0; offset < 37; offset += 5)
+        push_random({6'd2, 10'(offset)});
+      push_random({6'd1, 10'd700});
+      wait_intake();
+      save(base + 40'h4_0000);
+      clear();
+      map_write(2, 32'h0, 1);
+      restore(base + 40'h4_0000, record_length[$]);
+      check_unshadowed();
+      if (model.unshadowed != 8)
+        fail($sformatf("the restore left %0d unshadowed writes in the model, expected 8", model.unshadowed));
+      clear();
+      map_write(2, words[2], 1);
+
       check_map();
 
       // UNSHADOWED clears on a write
@@ -618,6 +687,9 @@
       axi_write(12'h030, 32'hFFFF_FFFF, 4'hF, RESPONSE_SLVERR);
       axi_write(12'hA04, 32'hFFFF_FFFF, 4'hF, RESPONSE_SLVERR);
       check_errors();
+      map_check(1);
+      axi_read(12'h028, data, RESPONSE_SLVERR);
+      map_check(2);
       check_idle();
     endtask
 
@@ -637,7 +709,7 @@
       // reset while the intake is offered writes, block idle with the requests held
       note("rst_n while the intake is offered writes");
       save(base + 40'h8_0000);
-      push_random_writes(300);
+      push_random_writes(300, 10);
       while (intake_count < 60)
         @(negedge clk);
       assert_resets(1, 0, 12);
@@ -666,10 +738,18 @@
         begin
           cycles(10);
           map_write(7, map_word(1, 7, 16), 0);
-          map_check(FULL_PAGES[2]);
+          map_check_refused(FULL_PAGES[2]);
           expect_state(STATE_RESET, "while rst_n is asserted");
           read_expect(ADDR_BASE_LO, base[31:0] + 32'h1_0000, "BASE_LO during rst_n");
           rejected_command(COMMAND_SAVE, "during rst_n");
+
+          // a map write and read pending together, the write answered first
+          fork
+            map_write(9, map_word(1, 9, 16), 0);
+            map_check_refused(9);
+          join
+          if (u_axi.read_response_cycle <= u_axi.write_response_cycle)
+            fail("a map read pending with a map write during rst_n was answered before the write");
         end
       join
 
@@ -704,6 +784,7 @@
         @(negedge clk);
       note($sformatf("%0d returns owed at the reset", u_memory.owed()));
       expected_errors |= ERROR_ABORT;
+      u_memory.return_hold = 1;
       assert_resets(1, 0, 20);
       if (u_memory.stale == 0)
         fail("no return owed across the reset");
@@ -712,10 +793,14 @@
       check_idle();
       clear_errors();
 
-      // the next restore reads its own record
+      // the next restore waits for the owed returns, then reads its own record
+      note("restore started while the returns owed from before the reset are held back");
       u_memory.latency_min = 2;
       u_memory.latency_max = 30;
-      restore(small_base, small_length);
+      begin_restore(small_base, small_length);
+      cycles(200);
+      u_memory.return_hold = 0;
+      end_restore();
       if (u_memory.stale != 0)
         fail($sformatf("%0d returns from before the reset never taken", u_memory.stale));
       wait_intake();
@@ -723,11 +808,17 @@
 
       // reset while idle with the requests held
       note("rst_n while idle with the requests held");
+      axi_write(ADDR_RESTORE_LENGTH, 32'h155);
+      set_inject(1);
       assert_resets(1, 0, 8);
       wait_idle();
       check_idle();
       check_map();
       read_expect(ADDR_BASE_LO, base[31:0] + 32'h4_0000, "BASE_LO after rst_n");
+      read_expect(ADDR_BASE_HI, 32'(base[39:32]), "BASE_HI after rst_n");
+      read_expect(ADDR_RESTORE_LENGTH, 32'h155, "RESTORE_LENGTH after rst_n");
+      read_expect(ADDR_INJECT, 32'h1, "INJECT after rst_n");
+      set_inject(0);
 
       // reset in its shortest form while the intake is offered writes
       push_random_writes(50);
@@ -747,16 +838,18 @@
       expected_errors = 0;
       uncertain_errors = 0;
       model.inject_parity = 0;
-      model.unshadowed_known = 0;
       base_now = 0;
     endtask
 
+    // ctl_rst_n clears the control registers and leaves the main-domain ones
     task automatic check_control_reset();
       read_expect(ADDR_BASE_LO, 0, "BASE_LO after ctl_rst_n");
       read_expect(ADDR_BASE_HI, 0, "BASE_HI after ctl_rst_n");
       read_expect(ADDR_RESTORE_LENGTH, 0, "RESTORE_LENGTH after ctl_rst_n");
       read_expect(ADDR_INJECT, 0, "INJECT after ctl_rst_n");
       read_expect(ADDR_ERROR, 0, "ERROR after ctl_rst_n");
+      read_expect(ADDR_SAVE_LENGTH, 32'(save_length_now), "SAVE_LENGTH after ctl_rst_n");
+      check_unshadowed();
     endtask
 
     task automatic test_ctl_reset();
@@ -768,6 +861,7 @@
       program_full_map();
       push_random_writes(1200, 5);
       wait_intake();
+      save(base + 40'h2_0000);
       set_inject(1);
       rejected_command(COMMAND_RELEASE | COMMAND_CLEAR, "with two bits");
       check_errors();
@@ -875,9 +969,16 @@
       if (replay_count != 7)
         fail($sformatf("restore of length 1 replayed %0d registers", replay_count));
 
-      // length 0 with held requests and without
+      // length 0 with held requests and without leaves the bitmap
       save(base + 40'h1_0000);
       restore(base, 0);
+      save(base + 40'h1_8000);
+      if (record_length[$] != 1)
+        fail($sformatf("save after a restore of length 0 is %0d beats", record_length[$]));
+      release_requests();
+      wait_acks_low();
+      restore(base, 0);
+      save(base + 40'h1_8000);
       clear();
       restore(base, 0);
       clear();
@@ -897,8 +998,14 @@
       check_errors();
       clear_errors();
 
-      // a longer length ends at the zero header over the old full record
-      restore(base, 9);
+      // A longer length ends at the zero header over the old full record. Hold back the
+      // beats past the end, since the requests must not wait for them.
+      begin_restore(base, 9);
+      wait_record_end();
+      u_memory.return_hold = 1;
+      cycles(200);
+      u_memory.return_hold = 0;
+      end_restore();
       if (replay_count != 30)
         fail($sformatf("restore of length 9 replayed %0d registers", replay_count));
 
@@ -1014,6 +1121,13 @@
       push_random_writes(100);
       end_restore();
       wait_intake();
+
+      // a clear taken while writes are still on their way to the shadow
+      push_random_writes(200);
+      while (u_intake.pending.size() > 150)
+        @(negedge clk);
+      clear();
+      wait_intake();
       command_running = 1;
       command(COMMAND_CLEAR);
       model.clear();
@@ -1072,10 +1186,92 @@
       read_expect(ADDR_RESTORE_LENGTH, 32'h0000_0321, "RESTORE_LENGTH after a one-byte write");
       base_now = 40'hFF_FF34_FFE0;
       axi_read(ADDR_SAVE_LENGTH, data);
-      axi_write(ADDR_SAVE_LENGTH, 32'hFFFF_FFFF, 4'hF, RESPONSE_ANY);
+      axi_write(ADDR_SAVE_LENGTH, 32'hFFFF_FFFF);
       read_expect(ADDR_SAVE_LENGTH, data, "SAVE_LENGTH after a write");
-      axi_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, RESPONSE_ANY);
+      axi_write(ADDR_STATUS, 32'hFFFF_FFFF);
       check_idle();
+
+      // address bits 1:0 are ignored
+      axi_write(ADDR_BASE_LO | 12'h3, 32'h0ABC_DE00);
+      read_expect(ADDR_BASE_LO | 12'h2, 32'h0ABC_DE00, "BASE_LO at 0x00E");
+      axi_write(ADDR_BASE_HI | 12'h1, 32'h0000_0012);
+      read_expect(ADDR_BASE_HI | 12'h3, 32'h0000_0012, "BASE_HI at 0x013");
+      base_now = 40'h12_0ABC_DE00;
+      axi_write(ADDR_INJECT | 12'h2, 32'h1);
+      read_expect(ADDR_INJECT | 12'h1, 32'h1, "INJECT at 0x021");
+      axi_write(ADDR_INJECT | 12'h3, 32'h0);
+      read_expect(ADDR_INJECT, 32'h0, "INJECT");
+      axi_read(12'h027, data, RESPONSE_SLVERR);
+      if (data != 0)
+        fail($sformatf("unlisted address 0x027 reads 0x%08h", data));
+      axi_write(12'h025, 32'hFFFF_FFFF, 4'hF, RESPONSE_SLVERR);
+
+      // commands at 0x002 and 0x001
+      axi_write(ADDR_CTRL | 12'h2, COMMAND_SAVE | COMMAND_CLEAR);
+      expected_errors |= ERROR_COMMAND;
+      check_errors();
+      axi_write(ADDR_ERROR | 12'h1, ERROR_COMMAND);
+      expected_errors &= ~ERROR_COMMAND;
+      check_idle();
+      save(base + 40'h7_0000);
+      u_downstream.rise_min = 3;
+      u_downstream.rise_max = 3;
+      release_allowed = 1;
+      axi_write(ADDR_CTRL | 12'h1, COMMAND_RELEASE);
+      cycles(8);
+      release_allowed = 0;
+      if (drain_req != 0)
+        fail("RELEASE written at 0x001 did not drop the requests");
+      check_idle();
+
+      // INJECT without its byte strobe
+      axi_write(ADDR_INJECT, 32'hFFFF_FFFF, 4'b1110);
+      read_expect(ADDR_INJECT, 32'h0, "INJECT after a write without its byte strobe");
+
+      // Writes taken in the last cycles of a drain are in the record. Each write goes to a
+      // clean row below the last, so a late one lands ahead of the first row that a save sees.
+      for (int last_stage = 8; last_stage < 11; last_stage++) begin
+        clear();
+        if (held)
+          release_requests();
+        wait_acks_low();
+        fork
+          begin_save(base + 40'h8_0000);
+          begin
+            wait_request(last_stage);
+            for (int row = 63; row >= 0; row--)
+              push_random(full_address(row * 64 + random.below(64)));
+          end
+        join
+        end_save();
+        note($sformatf("%0d of the 64 late writes made the record", model.dirty_count()));
+        wait_intake();
+      end
+
+      // a restore whose drain ends while the intake streams writes
+      note("RESTORE with a drain while the intake streams writes");
+      u_downstream.rise_min = 0;
+      u_downstream.rise_max = 3;
+      save(base + 40'h9_0000);
+      release_requests();
+      wait_acks_low();
+      accepted_before = intake_count;
+      push_random_writes(400);
+      while (intake_count < accepted_before + 50)
+        @(negedge clk);
+      restore(base + 40'h9_0000, record_length[$]);
+      wait_intake();
+      save(base + 40'hA_0000);
+
+      // a restore taken at once, with the requests held, while the intake streams writes
+      note("RESTORE with the requests held while the intake streams writes");
+      accepted_before = intake_count;
+      push_random_writes(200);
+      while (intake_count < accepted_before + 100)
+        @(negedge clk);
+      restore(base + 40'hA_0000, record_length[$]);
+      wait_intake();
+      save(base + 40'hB_0000);
     endtask
 
     // ---------------------------------------------------------------------------

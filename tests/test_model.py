@@ -143,6 +143,27 @@ def test_restore_fresh_parity():
     assert not parity_error
 
 
+def test_restore_injects_parity():
+    shadow = model.Shadow()
+    shadow.set_page(0, True, 0, 1024)
+    shadow.inject_parity = True
+    beats = model.pack([0x00000003, 0x1234, 0x5678])
+    model.restore(shadow, beats, 1)
+    words, parity_error = shadow.record_words()
+    assert words == [0x00010003, 0x1234, 0x5678]
+    assert parity_error
+
+
+def test_restore_counts_unshadowed():
+    shadow = model.Shadow()
+    shadow.set_page(0, True, 0, 16)
+    beats = model.pack([0x00000001, 0x11, 0x00100001, 0x22, 0x04000001, 0x33])
+    result = model.restore(shadow, beats, 1)
+    assert len(result.registers) == 3
+    assert shadow.unshadowed == 2
+    assert sum(shadow.dirty) == 1
+
+
 def test_restore_at_current_map():
     shadow = model.Shadow()
     shadow.set_page(1, True, 7, 1024)
