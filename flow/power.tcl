@@ -50,8 +50,9 @@ add_pdn_stripe -grid core -layer M5 -width $rail_strap_width -spacing $rail_stra
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The cut pitches keep the V6 and V8 arrays within the spacing rules of the kit.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The cut pitches keep the V6 and V8 arrays within the spacing rules of the kit. Short stacks
+# keep the M6 landings under the strap within the M6 width limit of 0.64 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $rail_via_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros, from their M4 pins to M8

@@ -46,6 +46,7 @@ set macro_strap_pitch 2.16
 set macro_strap_offset 1.08
 # Four rows of cuts from M5 to M8 hold the bitmap, the densest macro, within its share of drop.
 set macro_via_rows 4
+set rail_via_rows 4
 set pin_layer_supply M9
 
 # static IR drop at the slow corner
