@@ -79,7 +79,9 @@ class Def:
         self.nets = {}
         for statement in self.section(text, "NETS", path, required=False):
             words = statement.split()
-            members = re.findall(r"\(\s*(\S+)\s+(\S+)", statement)
+            # take the connections only, since routed wires also hold points in parentheses
+            connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+            members = re.findall(r"\(\s*(\S+)\s+(\S+)", connections)
             self.nets[words[1].replace("\\", "")] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in members]
 
     @staticmethod
