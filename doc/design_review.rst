@@ -7,11 +7,12 @@ corners, the clock and power plans, and the design's own hazards. Every
 finding below was shown with a failing case. Rows L cover limits, errors and
 mode changes, rows B the budgets and rows O ordinary operation. A second
 review covered the restore, reset and page map rules of the interface
-specification (rows R).
+specification (rows R1 to R4). Rows R5 to R8 were found while the
+specification, the protocol models and the testbench were written.
 
-The testbench runs are named as they are planned. The beat-latency assertion
-is armed for each save until its first stalled write cycle, as the plan
-explains.
+Every run named below is in the testbench and passes. The beat-latency
+assertion is armed for each save until its first stalled write cycle, as
+the plan explains.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +159,44 @@ explains.
      - Page map writes are rejected while any row is dirty, answered with
        SLVERR and error MAP.
      - ``test=page_map``
+   * - R5
+     - The page map macro has no reset, so at power-up intake writes went
+       through random valid entries, set dirty bits, and every later map
+       write was rejected until a clear.
+     - medium
+     - The initialization after a reset of both domains also clears the
+       page map. A reset of one domain alone leaves it.
+     - gate-level bench runs from random and all-ones starts (sign-off's
+       gate simulation), own four-state check
+   * - R6
+     - Two valid pages given overlapping shadow ranges while nothing is
+       dirty share groups, and a restore writes one page's value to the
+       other's address.
+     - low
+     - Not fixed in hardware. The interface specification forbids
+       overlapping ranges and defines the outcome (a group is saved under
+       the address of its last write), because a check over all 64 entries
+       at every map write costs more than the fault.
+     - none, listed as a weakness
+   * - R7
+     - Under write backpressure, beats queue in the staging buffer, so a
+       beat whose own path never stalled reached the port 13 cycles after
+       its row read, and a latency bound that only left out stalled cycles
+       failed.
+     - medium
+     - The 12-cycle bound applies to a save until its first write stall,
+       as the requirements give it without backpressure, and the pacing
+       model checks a bound on the staging write with or without
+       backpressure.
+     - RTL assertion in every run, pacing model (``make model``)
+   * - R8
+     - With the acknowledge judged against the request one cycle back, an
+       early acknowledge raised at the edge its request rose was counted,
+       and a good stage that answered at the edge a release dropped the
+       requests raised a false error. An early acknowledge during ``rst_n``
+       alone was lost.
+     - medium
+     - Each acknowledge edge is judged against the request two cycles back,
+       and the judge and its error run through ``rst_n`` alone.
+     - drain model (``make model``), ``test=drain_errors``,
+       ``test=main_reset``
