@@ -133,7 +133,7 @@ signoff-early: $(FLOW_BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # continuous integration: the test command that the README names
-ci: test-model signoff-function ci-flow eqcheck check-floorplan-bad signoff-early check-figures
+ci: test-model signoff-function ci-flow eqcheck check-floorplan-bad signoff-early check-figures own-checks-bad clock-report-bad
 	@echo "ci: passed"
 
 # static IR drop of the placed design
