@@ -25,12 +25,17 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $width * $height}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap [expr {sqrt($core_area / $core_aspect)}] [expr {2 * $row_height}]]
-set core_width [snap [expr {$core_height * $core_aspect}] $site_width]
+set sized_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set sized_height [snap [expr {sqrt($sized_area / $core_aspect)}] [expr {2 * $row_height}]]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# stop if the netlist no longer fits the frozen outline at the starting utilization
+# A change of one row pair either way is within the synthesis noise of the frozen RTL.
+if {abs($sized_height - $core_height) > 2 * $row_height + 0.001} {
+    error "floorplan: the netlist sizes a core $sized_height um tall, the frozen outline is $core_height um"
+}
 
 # make the die and the rows
 set core_left $core_margin

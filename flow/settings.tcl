@@ -13,6 +13,10 @@ set stage_master fakeram7_64x256
 # floorplan
 set core_utilization 0.52
 set core_aspect 2.0
+
+# outline fixed at RTL freeze, from 5,153 um2 of cells with scan flops and 9,435 um2 of macros
+set core_width 236.52
+set core_height 118.26
 # The margin is a whole number of rows, sites and M4 tracks, so that macros flush with the
 # south edge have their pins on the tracks.
 set core_margin 2.16
