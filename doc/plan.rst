@@ -382,15 +382,16 @@ Floorplan
 Outline
 ~~~~~~~
 
-The planned cell area comes from about 9,000 scan flops, of which 3,072 form
-the owner table, and about 40,000 other cells. At 0.36 um2 for an ``SDFHx1``
-and an average of 0.075 um2 for the rest, that is 3,280 um2 plus 3,000 um2, or
-about 6,300 um2. Utilization counts the macros and the cells against the core.
-The core area is then (9,435 + 6,300) / 0.52 = 30,260 um2. Twice as wide as
-tall, the core is 246.24 um by 123.12 um (4,560 sites by 456 rows), or 30,317
-um2. The taps add about 0.4% of utilization. The die equals the core. The
-outline is recomputed from the first synthesized cell area and fixed at RTL
-freeze.
+The plan estimated about 9,000 scan flops and 40,000 other cells, about 6,300
+um2, which with 9,435 um2 of macros at 52% utilization gave a core of 246.24 x
+123.12 um. Synthesis of the frozen RTL gives 26,719 cells with 9,054
+registers, whose area with the scan flops swapped in is 5,153 um2. The core
+area is then (5,153 + 9,435) / 0.52 = 28,054 um2. Twice as wide as tall, and
+snapped to pairs of 0.27 um rows and to the 0.054 um site, the core is
+236.52 x 118.26 um (27,971 um2), and the starting utilization is 52.2%. With
+a margin of 2.16 um on every side the die is 240.84 x 122.58 um. This outline
+is fixed at RTL freeze, and the floorplan stops if a netlist would size a
+core more than one row pair away from it.
 
 Regions
 ~~~~~~~
@@ -409,24 +410,25 @@ Regions
    west: intake, replay      south: memory client           east: drain pairs
 
 ==============  ==================  ==========  ================================================
-Region          x (um)              Width (um)  Contents
+Region          x in the core (um)  Width (um)  Contents
 ==============  ==================  ==========  ================================================
-west column     0 to 16.00          16.00       intake, page map, replay
-west array      16.00 to 79.80      63.80       banks 0 to 7, two tiles across, two rows
-center          79.80 to 166.44     86.64       control, scanner, bitmap, owner table,
+west column     0 to 14.04          14.04       intake, page map, replay
+west array      14.04 to 77.84      63.80       banks 0 to 7, two tiles across, two rows
+center          77.84 to 158.68     80.84       control, scanner, bitmap, owner table,
                                                 compaction, assembler, expander, staging pair
-east array      166.44 to 230.24    63.80       banks 8 to 15, mirror image of the west array
-east column     230.24 to 246.24    16.00       drain sequencer
+east array      158.68 to 222.48    63.80       banks 8 to 15, mirror image of the west array
+east column     222.48 to 236.52    14.04       drain sequencer
 ==============  ==================  ==========  ================================================
 
-The arrays span y = 19.44 to 103.44 um, which leaves strips of 19.44 um below
-and 19.68 um above them for logic. In the center the memory port registers
-take the south strip (y = 0 to 14.04 um), the staging pair stands on it (y =
-14.04 to 60.84 um), and the logic of the center fills the rest. The layout is
-symmetric about x = 123.12 um. Bank ``i`` of the west array and bank ``i+8``
-of the east array lie at mirrored places. Both halves of the 544-bit read bus
-then have equal length to the compaction network. Macro origins are snapped to
-the placement grid by the floorplan script.
+The upper bank row stands flush with the top of the core (y = 76.22 to 118.22
+um in the core), so the rows beside it are not cut short, and the lower row
+spans y = 20.21 to 62.21 um. The 14.0 um between the rows carries the intake
+broadcast and the drain logic across the arrays, and the strip of 20.21 um
+below them holds the memory port registers under the staging pair. The
+layout is symmetric about x = 118.26 um. Bank ``i`` of the west array and
+bank ``i+8`` of the east array lie at mirrored places. Both halves of the
+544-bit read bus then have equal length to the compaction network. Macro
+origins are snapped to the placement grid by the floorplan script.
 
 Pair tiles
 ~~~~~~~~~~
@@ -444,28 +446,24 @@ complex in-pixel processing for Pixel Detectors* (sections Development Flow
 and Super Column / Super Pixel Architecture). As the super pixel does there,
 the tile groups identical units with their routing channel so that they behave
 alike, and it exists only as a design aid. The RTL has 16 slices and no tile.
-The floorplan script places the two slices of one tile and copies their
-relative placement to the other seven, mirrored in the east array. Synthesis
-keeps the slice boundary, because the copy needs all slices to map to the same
-cells.
+The floorplan script gives each tile an inclusive placement region over its
+channel, which holds the cells of both slices, and after global placement
+each slice register and clock gate is moved to the mean of its eight
+positions measured from the tile's outer edge, mirrored in the east array.
+Flat synthesis does not keep the slice boundary, so the gates of the slices
+differ between tiles and are only held in the region. The own tile check
+measures the result.
 
 Fit
 ~~~
 
-The widths add up to the outline, 16.00 + 63.80 + 86.64 + 63.80 + 16.00 =
-246.24 um. The staging pair takes 2 x 33.25 = 66.50 um of the center, which
-leaves a 20.14 um channel between the two pin edges, 6.14 um more than the 14
-um that taps need. The staging macro on the west is placed MY and the one on
-the east R0. Both pin edges face the channel, which holds the staging
-registers.
-
-The smallest width that holds the same arrangement is 14.63 (page map) + 63.80
-+ 80.50 (staging pair and a 14 um channel) + 63.80 + 14.00 = 236.73 um, 9.51
-um under the planned outline. At 52% utilization and a 2:1 outline that width
-needs a cell area of about 5,140 um2, 82% of the planned figure. If synthesis
-comes in below that, the arrays and the staging pair no longer fit side by
-side. The height check is easier. The arrays need 84.0 um plus two strips of
-14 um, 112 um in all, against 123.12 um.
+In the frozen outline the west and east columns are 14.04 um, the arrays
+63.80 um each and the center 80.84 um, which is exactly the staging pair
+(2 x 33.25 um) and its 14.34 um channel. The widths add up to 14.04 + 63.80
++ 80.84 + 63.80 + 14.04 = 236.52 um. The staging macro on the west is placed
+MY and the one on the east R0, both pin edges facing the channel, which holds
+the staging registers. The arrays need 84.0 um of height, which leaves 34.26
+um of strips for logic.
 
 The page map is placed MY at the west edge, with its pins facing the intake.
 The 1.37 um left beside it is too narrow for taps and gets a placement
@@ -495,7 +493,7 @@ the logic behind them, and each port register sits beside its pin.
 Clock tree
 ----------
 
-The clock enters at the north center (x = 123.12 um). A trunk runs down the
+The clock enters at the north center (x = 118.26 um in the core). A trunk runs down the
 center line to the middle of the arrays and splits into four branches, to the
 west array, the east array, the control region and the staging region. Each
 array branch feeds one leaf in the channel of each tile, and the leaf drives
@@ -617,3 +615,25 @@ The paths that use the 675 ps after a macro read are the page map read into
 the index and bound check, and the bitmap row read into the group search in
 stage 1. The cell ceiling in the limits is twice the estimate because
 synthesis settings alone move the count by half. You will find the count of each synthesis in runs/, recorded against 49,000.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit a9ba37b. From freeze on, an RTL change needs
+a reason from a report, a review finding or a failing test, and that reason
+goes into its commit message. The outline is fixed with it:
+
+=====================  ==============================================
+Item                   Frozen figure
+=====================  ==============================================
+die                    240.84 x 122.58 um, 29,522 um2
+core                   236.52 x 118.26 um, 27,971 um2, twice as wide as tall
+cell area at floorplan 5,153 um2, scan flops included
+macro area             9,435 um2
+starting utilization   52.2% (cells and macros over the core)
+=====================  ==============================================
+
+One finding stands against the frozen RTL. The intake's skid register can no
+longer load, because the intake's ready is already low in every cycle in
+which its head is held, and coverage lists its lines as unreached. Its
+removal is a change with a reason from the coverage report.
