@@ -623,15 +623,15 @@ The RTL is frozen as of commit a9ba37b. From freeze on, an RTL change needs
 a reason from a report, a review finding or a failing test, and that reason
 goes into its commit message. The outline is fixed with it:
 
-=====================  ==============================================
-Item                   Frozen figure
-=====================  ==============================================
-die                    240.84 x 122.58 um, 29,522 um2
-core                   236.52 x 118.26 um, 27,971 um2, twice as wide as tall
-cell area at floorplan 5,153 um2, scan flops included
-macro area             9,435 um2
-starting utilization   52.2% (cells and macros over the core)
-=====================  ==============================================
+======================  ======================================================
+Item                    Frozen figure
+======================  ======================================================
+die                     240.84 x 122.58 um, 29,522 um2
+core                    236.52 x 118.26 um, 27,971 um2, twice as wide as tall
+cell area at floorplan  5,153 um2, scan flops included
+macro area              9,435 um2
+starting utilization    52.2% (cells and macros over the core)
+======================  ======================================================
 
 One finding stands against the frozen RTL. The intake's skid register can no
 longer load, because the intake's ready is already low in every cycle in
