@@ -1,0 +1,91 @@
+Runs
+====
+
+Each row names the commit whose files made the run. Slack is at SS with 5%
+OCV in ``func`` (hold at FF), from the flow's timer with ideal clocks up to placement and from
+the sign-off command after routing. Overflow is global-route overflow over
+the routing reserve. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 01
+     - 73ed853
+     - synthesis, 16 lanes (27,440 cells)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `lanes <01-lanes.rst>`_
+   * - 02
+     - b74c5f2
+     - placement
+     - +0.96
+     - 0
+     - 
+     - 
+     - 
+     - 5,164
+     - `first placement <02-first-placement.rst>`_
+   * - 03
+     - ee586ab
+     - placement
+     - +37.5
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - `tiles and grid <03-tiles-and-grid.rst>`_
+   * - 04
+     - a9ba37b
+     - placement
+     - +47.4
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - `port capture <04-port-capture.rst>`_
+   * - 05
+     - ee586ab
+     - routed, sign-off timing and layout groups
+     - +26.3
+     - 0
+     - +10.1
+     - 10 edges
+     - not run
+     - 5,889
+     - `clock tree <05-clock-tree.rst>`_
+   * - 06
+     - bf297fc
+     - whole sign-off in two parts, failed
+     - +36.4
+     - 0
+     - +8.8
+     - not kept
+     - 164
+     - 5,958
+     - `first sign-off <06-first-signoff.rst>`_
+   * - 07
+     - 86b47d5
+     - whole sign-off, SIGNOFF PASS
+     - +27.4
+     - 0
+     - +7.7
+     - 9 edges
+     - 0
+     - 5,909
+     - `sign-off pass <07-signoff-pass.rst>`_
