@@ -21,7 +21,9 @@ model:
 	echo "model: all models pass"
 
 model-tool:
-	@command -v rumur >/dev/null || { echo "model: rumur is missing, install the Debian package rumur"; exit 1; }
+	@command -v rumur >/dev/null || { echo "model: installing the Debian package rumur"; \
+	    apt-get update -qq && apt-get install -y -qq rumur >/dev/null; }
+	@command -v rumur >/dev/null || { echo "model: rumur is missing and could not be installed"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
 
 # generate, compile and run one verifier
