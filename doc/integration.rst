@@ -146,20 +146,26 @@ Hand-off views
 ``make handoff`` builds the views from the routed database and writes them to
 build/handoff/. None of them is kept in the repository.
 
-=================================================  ======================
+=================================================  ==============================
 View                                               File
-=================================================  ======================
+=================================================  ==============================
 layout                                             ``gctx.gds``
 abstract                                           ``gctx.lef``
-timing model, slow corner (SS, 0.63 V, 100 C)      ``gctx_ss.lib``
-timing model, fast corner                          ``gctx_ff.lib``
+timing model, slow corner (SS, 0.63 V, 100 C)      ``gctx_slow.lib``
+timing model, fast corner                          ``gctx_fast.lib``
 netlist                                            ``gctx.v``
-extracted parasitics                               ``gctx.spef``
+extracted parasitics, slow and fast corners        ``gctx_slow.spef``,
+                                                   ``gctx_fast.spef``
 constraints, functional and scan shift modes       ``gctx_func.sdc``,
                                                    ``gctx_shift.sdc``
+constraints the timing models were written from    ``gctx_views.sdc``
 clock figures (insertion, skew, arrival spread     ``gctx_clock.rpt``
 per macro group, hold-buffer share)
-=================================================  ======================
+=================================================  ==============================
+
+Each timing model is written in a session that loads its own corner alone,
+from a copy of the functional constraints without the driving cell, which
+would otherwise count the clock port's driver into every arc.
 
 The SRAM macros have typical timing views only, and the block times them with
 a 10% derate at every corner. Timing figures of paths through a macro, in the

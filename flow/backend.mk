@@ -60,7 +60,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds_merge.py
 # The timing views are written from a copy of the functional SDC without set_driving_cell,
 # which would otherwise count the clock port's driver into every arc of the model.
 HANDOFF_VIEWS := $(foreach corner,slow fast,$(HANDOFF)/gctx_$(corner).lib $(HANDOFF)/gctx_$(corner).spef) \
-    $(HANDOFF)/gctx.lef $(HANDOFF)/gctx.v $(HANDOFF)/gctx.gds $(HANDOFF)/gctx_func.sdc $(HANDOFF)/gctx_shift.sdc
+    $(HANDOFF)/gctx.lef $(HANDOFF)/gctx.v $(HANDOFF)/gctx.gds $(HANDOFF)/gctx_func.sdc $(HANDOFF)/gctx_shift.sdc \
+    $(HANDOFF)/gctx_clock.rpt
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -86,6 +87,11 @@ $(HANDOFF)/gctx_func.sdc: $(FUNC_SDC)
 $(HANDOFF)/gctx_shift.sdc: $(SHIFT_SDC)
 	@mkdir -p $(HANDOFF)
 	cp $< $@
+
+$(HANDOFF)/gctx_clock.rpt: $(FLOW_BUILD)/final.odb scripts/clock_report.py scripts/clock_arrivals.tcl
+	@mkdir -p $(HANDOFF)
+	$(MAKE) --no-print-directory clock-report
+	cp $(FLOW_BUILD)/clock_report.txt $@
 
 # clock figures of the final layout against the clock targets
 clock-report: $(FLOW_BUILD)/final.odb
