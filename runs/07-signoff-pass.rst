@@ -49,3 +49,10 @@ Not checked: DRC ran on a fifth of the die's windows, as the command samples
 a die of this size. The fakerams are black boxes in DRC and LVS, and their
 timing views are typical only, so the slack of paths through them is an
 estimate.
+
+Run 08 repeated this from a clean checkout of commit 1c8be5e with one call
+of ``make signoff``: every stage to the GDS, the hand-off views, the sign-off
+command, the clock report and the own checks, in about 25 minutes. It gave
+SIGNOFF PASS with 29 checks passed, the record check among them, and the
+same slack, cell area, drop and power to the last digit, so the flow repeats
+exactly at its fixed thread counts.

@@ -89,3 +89,13 @@ the routing reserve. Area is standard-cell area.
      - 0
      - 5,909
      - `sign-off pass <07-signoff-pass.rst>`_
+   * - 08
+     - 1c8be5e
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +27.4
+     - 0
+     - +7.7
+     - 9 edges
+     - 0
+     - 5,909
+     - `sign-off pass <07-signoff-pass.rst>`_
