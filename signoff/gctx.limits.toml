@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size ceiling, twice the 49,000-cell estimate
-cells = 98000
+# planned size ceiling, twice the 27,000 cells of the first synthesis at 16 lanes
+cells = 54000
 
 [limits]
 ir_drop_pct = 3
@@ -99,3 +99,9 @@ max = 550
 [[goal]]
 figure = "bench_full_restore_cycles"
 max = 4160
+
+# outline fixed at RTL freeze, 245.16 x 122.58 um, twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+min = 30000
+max = 30100
