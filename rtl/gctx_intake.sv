@@ -50,50 +50,42 @@ module gctx_intake (
   logic        head_valid_q;
   logic [15:0] head_addr_q;
   logic [31:0] head_data_q;
-  logic        skid_valid_q;
-  logic [15:0] skid_addr_q;
-  logic [31:0] skid_data_q;
   logic        ready_q;
   logic        turn_q;
 
   logic take;
   logic head_leave;
-  logic head_load;
-  logic skid_load;
   logic head_valid_next;
-  logic skid_valid_next;
   logic turn_next;
 
+  // Ready is low in every cycle in which the head is held: a cycle with ready high follows
+  // one without stall, so the control block is idle or draining and restore_mode is low, and
+  // one without turn_next, so turn_q is low. A taken write therefore always finds the head
+  // empty or leaving, and the head needs no skid register behind it.
   assign take = reg_in_valid && ready_q;
   assign head_leave = head_valid_q && !restore_mode && !turn_q;
-  assign head_load = take && (!head_valid_q || head_leave) && !skid_valid_q || (skid_valid_q && head_leave);
-  assign skid_load = take && head_valid_q && !head_leave;
-  assign head_valid_next = !main_reset && (skid_valid_q || take || (head_valid_q && !head_leave));
-  assign skid_valid_next = !main_reset && (skid_load || (skid_valid_q && !head_leave));
+  assign head_valid_next = !main_reset && (take || (head_valid_q && !head_leave));
 
   always_ff @(posedge clk) begin
     head_valid_q <= head_valid_next;
-    skid_valid_q <= skid_valid_next;
-    ready_q <= !main_port_reset && !stall && !skid_valid_next && !turn_next;
+    ready_q <= !main_port_reset && !stall && !turn_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!main_reset && take)
+      assert (!head_valid_q || head_leave)
+        else $error("intake write taken while the head is held");
   end
 
   logic head_clk;
-  logic skid_clk;
 
   // Every gate of the write path also opens during reset, so its registers clear and no
   // power-up value reaches the bank pins.
   gctx_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load || main_reset),
+    .enable    (take || main_reset),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
-  );
-
-  gctx_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (skid_load || main_reset),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk)
   );
 
   always_ff @(posedge head_clk) begin
@@ -101,18 +93,8 @@ module gctx_intake (
       head_addr_q <= '0;
       head_data_q <= '0;
     end else begin
-      head_addr_q <= skid_valid_q ? skid_addr_q : reg_in_addr;
-      head_data_q <= skid_valid_q ? skid_data_q : reg_in_data;
-    end
-  end
-
-  always_ff @(posedge skid_clk) begin
-    if (main_reset) begin
-      skid_addr_q <= '0;
-      skid_data_q <= '0;
-    end else begin
-      skid_addr_q <= reg_in_addr;
-      skid_data_q <= reg_in_data;
+      head_addr_q <= reg_in_addr;
+      head_data_q <= reg_in_data;
     end
   end
 
@@ -358,6 +340,6 @@ module gctx_intake (
   assign mark_index = mark_index_q;
   assign mark_owner = mark_owner_q;
   assign wiping = wipe_q;
-  assign idle = !head_valid_q && !skid_valid_q && !pipe_busy;
+  assign idle = !head_valid_q && !pipe_busy;
 
 endmodule
