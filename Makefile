@@ -39,8 +39,8 @@ define stamp
 endef
 
 FLOORPLAN_SCRIPTS := flow/run.tcl flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-    flow/pins.tcl flow/power.tcl flow/checks.tcl
-PLACE_SCRIPTS := flow/run.tcl flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl \
+    flow/pins.tcl flow/pin_places.txt flow/power.tcl flow/checks.tcl
+PLACE_SCRIPTS := flow/run.tcl flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
     flow/checks.tcl
 
 .PHONY: synth floorplan place ci-flow eqcheck check-floorplan check-floorplan-bad pictures FORCE
@@ -95,7 +95,8 @@ $(FLOW_BUILD)/equivalence.pass: $(FLOW_BUILD)/equivalence.stamp
 	@touch $@
 
 # floorplan and scan targets
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --limits signoff/gctx.limits.toml
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --limits signoff/gctx.limits.toml \
+    --pin-places flow/pin_places.txt
 
 check-floorplan: $(FLOW_BUILD)/placed.odb
 	$(CHECK_FLOORPLAN) --floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def
@@ -106,8 +107,18 @@ check-floorplan-bad:
 	    echo "check-floorplan-bad: the bad case passed the check"; exit 1; \
 	else echo "check-floorplan-bad: the bad case was rejected, as it must be"; fi
 
+# An outline that is not twice as wide as tall must fail: the floorplan with the die of run 08.
+check-floorplan-outline-bad: $(FLOW_BUILD)/placed.odb
+	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 240840 122580 ) ;/' $(FLOW_BUILD)/floorplan.def > $(FLOW_BUILD)/outline_bad.def
+	@if $(CHECK_FLOORPLAN) --floorplan $(FLOW_BUILD)/outline_bad.def --placed $(FLOW_BUILD)/placed.def \
+	    > $(FLOW_BUILD)/outline_bad.log; then \
+	    echo "check-floorplan-outline-bad: the die of 240.84 x 122.58 um passed the check"; exit 1; \
+	elif ! grep -q "^FAIL die 240.840 x 122.580 um is not twice as wide as tall" $(FLOW_BUILD)/outline_bad.log; then \
+	    cat $(FLOW_BUILD)/outline_bad.log; echo "check-floorplan-outline-bad: failed, but not on the outline"; exit 1; \
+	else echo "check-floorplan-outline-bad: the die of 240.84 x 122.58 um was rejected, as it must be"; fi
+
 # the flow in continuous integration, through global placement
-ci-flow: place check-floorplan
+ci-flow: place check-floorplan check-floorplan-outline-bad
 	@echo "ci-flow: passed"
 
 # project checks that the sign-off command does not make

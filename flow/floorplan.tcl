@@ -38,12 +38,12 @@ if {abs($sized_height - $core_height) > 2 * $row_height + 0.001} {
 }
 
 # make the die and the rows
-set core_left $core_margin
-set core_bottom $core_margin
+set core_left $core_margin_x
+set core_bottom $core_margin_y
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]] \
+    -die_area [list 0 0 [expr {$core_right + $core_margin_x}] [expr {$core_top + $core_margin_y}]] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 

@@ -1,54 +1,48 @@
 # Garcinia-CTX pins
+#
+# Every signal pin has a recorded place (flow/pin_places.txt): its edge, layer and offset from
+# the core's lower-left corner along that edge. The record was written from the signed-off
+# layout when the outline was frozen, so that pins keep their edges and their order when a die
+# margin changes. Each pin goes onto the nearest free track of its layer at that offset, and is
+# fixed, so that no later stage moves it.
 
-set die [$block getDieArea]
-set die_width [expr {double([$die xMax]) / $dbu}]
-set die_height [expr {double([$die yMax]) / $dbu}]
-set middle_x [expr {$die_width / 2}]
-set middle_y [expr {$die_height / 2}]
-
-# keep pins off edge spans that a flush macro closes
-set core [$block getCoreArea]
-set excluded {}
-foreach macro $macros {
-    set box [$macro getBBox]
-    set low_x [expr {double([$box xMin]) / $dbu}]
-    set high_x [expr {double([$box xMax]) / $dbu}]
-    set low_y [expr {double([$box yMin]) / $dbu}]
-    set high_y [expr {double([$box yMax]) / $dbu}]
-    if {[$box xMin] == [$core xMin]} { lappend excluded -exclude left:$low_y-$high_y }
-    if {[$box xMax] == [$core xMax]} { lappend excluded -exclude right:$low_y-$high_y }
-    if {[$box yMin] == [$core yMin]} { lappend excluded -exclude bottom:$low_x-$high_x }
-    if {[$box yMax] == [$core yMax]} { lappend excluded -exclude top:$low_x-$high_x }
-}
-
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] { get_full_name $port }
-}
-
-# set the pin constraints once, since the database keeps them for later stages
 if {$flow_stage eq "floorplan"} {
-    # intake above replay on the west edge
-    set_io_pin_constraint -region left:$middle_y-$die_height \
-        -pin_names [port_names {reg_in_valid reg_in_ready reg_in_addr[*] reg_in_data[*]}]
-    set_io_pin_constraint -region left:0-$middle_y \
-        -pin_names [port_names {replay_valid replay_ready replay_addr[*] replay_data[*]}]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set die_width [expr {double([$die xMax]) / $dbu}]
+    set die_height [expr {double([$die yMax]) / $dbu}]
+    set core_x [expr {double([$core xMin]) / $dbu}]
+    set core_y [expr {double([$core yMin]) / $dbu}]
 
-    # memory client on the south edge
-    set_io_pin_constraint -region bottom:* -pin_names [port_names mem_*]
-
-    # drain pairs on the east edge, in pipeline order from the north
-    set drain_order {}
-    for {set index 11} {$index >= 0} {incr index -1} {
-        lappend drain_order drain_ack\[$index\] drain_req\[$index\]
+    set place_file [file join [file dirname [info script]] pin_places.txt]
+    set handle [open $place_file]
+    set placed_count 0
+    while {[gets $handle line] >= 0} {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} { continue }
+        if {[llength $line] != 6} { error "pins: line not understood in $place_file: $line" }
+        lassign $line edge name layer offset width height
+        switch $edge {
+            west  { set location [list [expr {$width / 2}] [expr {$core_y + $offset}]] }
+            east  { set location [list [expr {$die_width - $width / 2}] [expr {$core_y + $offset}]] }
+            north { set location [list [expr {$core_x + $offset}] [expr {$die_height - $height / 2}]] }
+            south { set location [list [expr {$core_x + $offset}] [expr {$height / 2}]] }
+            default { error "pins: unknown edge $edge in $place_file" }
+        }
+        if {[$block findBTerm $name] eq "NULL"} { error "pins: $place_file names $name, which is no port" }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height] \
+            -force_to_die_boundary
+        incr placed_count
     }
-    set_io_pin_constraint -region right:* -pin_names $drain_order
-    set_io_pin_constraint -group -order -pin_names $drain_order
+    close $handle
 
-    # clock at the north center, control and test ports beside it
-    set_io_pin_constraint -region top:[expr {$middle_x - 2}]-[expr {$middle_x + 2}] -pin_names clk
-    set_io_pin_constraint -region top:* \
-        -pin_names [port_names {axi_* rst_n ctl_rst_n ctl_phase scan_en scan_in[*] scan_out[*]}]
+    # every signal port has a place
+    set unplaced {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} { continue }
+        if {[$bterm getFirstPinPlacementStatus] eq "NONE" || [$bterm getFirstPinPlacementStatus] eq "UNPLACED"} {
+            lappend unplaced [$bterm getName]
+        }
+    }
+    if {[llength $unplaced]} { error "pins: [llength $unplaced] ports have no recorded place: [lrange $unplaced 0 9]" }
+    puts "pins: $placed_count pins placed at their recorded offsets"
 }
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}$excluded \
-    -corner_avoidance $pin_corner_avoidance -min_distance 2 -min_distance_in_tracks

@@ -53,9 +53,8 @@ dict for {key members} $copies {
 }
 puts "place: [dict size $copies] slice cells of a tile copied to every tile"
 
-# stitch the scan chains by location, then place the pins again by the cells behind them
+# stitch the scan chains by location; the pins stay at their recorded places
 source [file dirname [info script]]/scan_stitch.tcl
-source [file dirname [info script]]/pins.tcl
 
 # buffer the ports and repair slew, load and fanout
 buffer_ports -inputs -outputs

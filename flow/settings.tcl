@@ -17,9 +17,11 @@ set core_aspect 2.0
 # outline fixed at RTL freeze, from 5,153 um2 of cells with scan flops and 9,435 um2 of macros
 set core_width 236.52
 set core_height 118.26
-# The margin is a whole number of rows, sites and M4 tracks, so that macros flush with the
-# south edge have their pins on the tracks.
-set core_margin 2.16
+# Each margin is a whole number of rows, sites and M4 and M5 tracks, so that macros flush with
+# the south edge have their pins on the tracks. The west and east margins are wider, so that
+# the die is exactly twice as wide as tall: 245.16 x 122.58 um.
+set core_margin_x 4.32
+set core_margin_y 2.16
 set bank_channel 14.04
 set stage_channel 14.04
 set array_row_gap 14.04

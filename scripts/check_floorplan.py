@@ -18,6 +18,11 @@ ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W"
 OUTPUT_PINS = {"QN", "Q", "Y", "GCLK", "CON", "SN", "H", "L"}
 SPEC_UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
+# starting utilization of the outline fixed at RTL freeze, and the change that synthesis noise
+# of the frozen RTL may bring
+FROZEN_UTILIZATION = 52.2
+FROZEN_TOLERANCE = 0.5
+SITE_WIDTH = 0.054
 LEAST_CHANNEL = 14.0
 
 
@@ -130,11 +135,27 @@ def overlaps(first, second):
 
 
 def check_floorplan(check, layout, sizes, settings, macros):
-    margin = float(settings["core_margin"][0])
-    core = (layout.die[0] + margin, layout.die[1] + margin, layout.die[2] - margin, layout.die[3] - margin)
+    # the die is the block's boundary that integration reads, and is twice as wide as tall
+    die_width, die_height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+    check.note(f"die {die_width:.2f} x {die_height:.2f} um, {die_width * die_height:.1f} um2")
+    check.expect(abs(die_width - 2 * die_height) <= SITE_WIDTH + 1e-6,
+                 f"die {die_width:.3f} x {die_height:.3f} um is not twice as wide as tall within one site")
+    margin_x = float(settings["core_margin_x"][0])
+    margin_y = float(settings["core_margin_y"][0])
+    core = (layout.die[0] + margin_x, layout.die[1] + margin_y, layout.die[2] - margin_x, layout.die[3] - margin_y)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     check.note(f"core {core_width:.2f} x {core_height:.2f} um")
     check.expect(abs(core_width / core_height - 2.0) < 0.01, f"core aspect {core_width / core_height:.3f}, not 2")
+    frozen = (float(settings["core_width"][0]), float(settings["core_height"][0]))
+    check.expect(abs(core_width - frozen[0]) < 0.001 and abs(core_height - frozen[1]) < 0.001,
+                 f"core {core_width:.3f} x {core_height:.3f} um is not the frozen {frozen[0]} x {frozen[1]} um")
+    rows = layout.rows
+    if check.expect(rows, "the floorplan has no rows"):
+        row_box = (min(row[0] for row in rows), min(row[1] for row in rows),
+                   max(row[2] for row in rows), max(row[1] for row in rows) + 0.27)
+        check.expect(all(row_box[index] >= core[index] - 0.001 for index in (0, 1))
+                     and all(row_box[index] <= core[index] + 0.001 for index in (2, 3)),
+                     f"rows span {row_box}, outside the core {core}")
     check.expect(abs(float(settings["core_utilization"][0]) * 100 - SPEC_UTILIZATION) < 0.01,
                  f"settings give utilization {settings['core_utilization'][0]}, not {SPEC_UTILIZATION / 100}")
 
@@ -151,6 +172,9 @@ def check_floorplan(check, layout, sizes, settings, macros):
     check.note(f"starting utilization {utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
     check.expect(abs(utilization - SPEC_UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"starting utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} of {SPEC_UTILIZATION}%")
+    check.expect(abs(utilization - FROZEN_UTILIZATION) <= FROZEN_TOLERANCE,
+                 f"starting utilization {utilization:.2f}% is not within {FROZEN_TOLERANCE} of the frozen "
+                 f"{FROZEN_UTILIZATION}%")
     return core
 
 
@@ -224,6 +248,47 @@ def check_pins(check, layout):
     if "clk" in layout.pins and layout.pins["clk"][1]:
         middle = (die[0] + die[2]) / 2
         check.expect(abs(layout.pins["clk"][1][0] - middle) < 5.0, "clk is not at the north center")
+
+
+def pin_order(layout):
+    """Signal pins of each edge, west and east from the north, north and south from the west."""
+    die = layout.die
+    edges = {"west": [], "east": [], "north": [], "south": []}
+    for name, (_, location, use) in layout.pins.items():
+        if use in ("POWER", "GROUND") or location is None:
+            continue
+        x, y = location
+        if abs(x - die[0]) < 0.5:
+            edges["west"].append((-y, name))
+        elif abs(x - die[2]) < 0.5:
+            edges["east"].append((-y, name))
+        elif abs(y - die[3]) < 0.5:
+            edges["north"].append((x, name))
+        elif abs(y - die[1]) < 0.5:
+            edges["south"].append((x, name))
+    return {edge: [name.replace("\\", "") for _, name in sorted(pins)] for edge, pins in edges.items()}
+
+
+def check_pin_order(check, layout, path):
+    """Pins keep the edge and order of their recorded places."""
+    wanted = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if not check.expect(len(words) == 6 and words[0] in ("west", "east", "north", "south"),
+                            f"pin place line not understood: {line[:60]}"):
+            continue
+        wanted.setdefault(words[0], []).append(words[1])
+    check.expect(sorted(wanted) == ["east", "north", "south", "west"], f"pin places give edges {sorted(wanted)}")
+    found = pin_order(layout)
+    for edge, names in wanted.items():
+        if names == found[edge]:
+            check.note(f"{edge} edge: {len(names)} pins in the recorded order")
+            continue
+        first = next((index for index, (one, other) in enumerate(zip(names, found[edge])) if one != other),
+                     min(len(names), len(found[edge])))
+        check.expect(False, f"{edge} edge: {len(found[edge])} pins, order differs from the record at place {first}")
 
 
 def check_layers(check, layout, settings, limits):
@@ -341,6 +406,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--pin-places", required=True, help="recorded pin places, whose order by edge must hold")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -359,6 +425,7 @@ def main():
     macros = {name for name, (master, _, _) in placed.components.items() if master.startswith("fake")}
     check_macros(check, placed, sizes, settings, macros, core)
     check_pins(check, placed)
+    check_pin_order(check, placed, args.pin_places)
     check_layers(check, placed, settings, limits)
     trace_chains(check, placed, settings)
 
