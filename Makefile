@@ -124,6 +124,19 @@ ci-flow: place check-floorplan check-floorplan-outline-bad
 # project checks that the sign-off command does not make
 include signoff/checks.mk
 
+# worst setup and hold endpoints of a sign-off run, as tables for the run records
+WORST_PATHS = python3 scripts/worst_paths.py
+
+.PHONY: worst-paths worst-paths-bad
+
+worst-paths:
+	$(WORST_PATHS) $(SIGNOFF_OUT)/gctx --out $(FLOW_BUILD)/worst_paths.rst
+
+# Each report of the case is unusable in its own way: func setup has three endpoints, func hold a
+# damaged delay, shift setup is missing, and shift hold leaves out an endpoint worse than its own.
+worst-paths-bad:
+	$(call expect_failure,$(WORST_PATHS) tests/cases/worst_paths_bad,worst-paths-bad)
+
 # clock tree, routing, finishing and hand-off views
 include flow/backend.mk
 
@@ -144,7 +157,7 @@ signoff-early: $(FLOW_BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # continuous integration: the test command that the README names
-ci: test-model signoff-function ci-flow eqcheck check-floorplan-bad signoff-early check-figures own-checks-bad clock-report-bad
+ci: test-model signoff-function ci-flow eqcheck check-floorplan-bad signoff-early check-figures own-checks-bad clock-report-bad worst-paths-bad
 	@echo "ci: passed"
 
 # static IR drop of the placed design
