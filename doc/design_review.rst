@@ -77,10 +77,11 @@ the plan explains.
      - The ceiling of 98,000 cells lets synthesis pass at 147,000, three
        times the estimate.
      - medium
-     - None. The locked ceiling is twice the estimate because synthesis
-       settings alone move the count by half. Every synthesis records its
-       count against 49,000, ``COMPACT_LANES`` is set to come nearest, and
-       the outline is fixed from the real count at RTL freeze.
+     - The ceiling is twice the planned size because synthesis settings
+       alone move the count by half. The planned size was corrected from
+       the 49,000-cell estimate to 27,000 cells from the first synthesis
+       at 16 lanes, so the ceiling is now 54,000, and the outline is fixed
+       from the real count at RTL freeze.
      - the runs table in runs/
    * - B3
      - The plan named ``BUFx2_ASAP7_75t_L`` as the port driver and the draft

@@ -6,7 +6,7 @@ command processor writes. When its graphics engine is preempted, the block
 saves the dirty part of the shadow to memory as a packed record, and later
 restores a record by rewriting the shadow and replaying the registers
 downstream. The chip carries four copies, one per graphics engine. Each is a
-flat block on ASAP7 at 1.06 GHz (943 ps) with about 49,000 standard cells and
+flat block on ASAP7 at 1.06 GHz (943 ps) with about 27,000 standard cells and
 20 SRAM macros.
 
 The ports, the control registers, the record format and the ordering and reset
@@ -294,8 +294,15 @@ each half issues for 256 cycles at 16 lanes and 512 at 8. The worst-case beat
 latency stays at 11 cycles, because the assembler limit of 24 words still
 allows at most three pending beats. At 8 lanes the select inputs fall from
 8,192 to 2,048 and the output register from 544 to 288 flops, a planned saving
-of about 4,000 cells. Trial synthesis gives the real figure, and the value
-that comes nearest to 49,000 cells is kept.
+of about 4,000 cells.
+
+The first synthesis of the full RTL (run 01) gave 24,370 cells at 8 lanes,
+25,951 at 12 and 27,440 at 16. The early estimate of 49,000 cells had allowed
+far more gates for the owner table, the bank slices and the staging
+registers than they need. Sixteen lanes are kept, since they give the full
+sparse-save rate, and the planned size is 27,000 cells, the largest setting
+rounded down. The cell ceiling in the limits is twice that, 54,000, because
+synthesis settings alone can move the count by half.
 
 
 Memories
@@ -382,16 +389,20 @@ Floorplan
 Outline
 ~~~~~~~
 
-The plan estimated about 9,000 scan flops and 40,000 other cells, about 6,300
-um2, which with 9,435 um2 of macros at 52% utilization gave a core of 246.24 x
-123.12 um. Synthesis of the frozen RTL gives 26,719 cells with 9,054
-registers, whose area with the scan flops swapped in is 5,153 um2. The core
-area is then (5,153 + 9,435) / 0.52 = 28,054 um2. Twice as wide as tall, and
-snapped to pairs of 0.27 um rows and to the 0.054 um site, the core is
-236.52 x 118.26 um (27,971 um2), and the starting utilization is 52.2%. With
-a margin of 2.16 um on every side the die is 240.84 x 122.58 um. This outline
-is fixed at RTL freeze, and the floorplan stops if a netlist would size a
-core more than one row pair away from it.
+Synthesis of the RTL at freeze gave 26,719 cells with 9,054 registers, whose
+area with the scan flops swapped in is 5,153 um2. The core area is then
+(5,153 + 9,435) / 0.52 = 28,054 um2. Twice as wide as tall, and snapped to
+pairs of 0.27 um rows and to the 0.054 um site, the core is 236.52 x 118.26
+um (27,971 um2), and the starting utilization is 52.2%.
+
+The die is the block's boundary, which integration reads from the LEF, so it
+is twice as wide as tall as well. The north and south margins are 2.16 um and
+the west and east margins 4.32 um, each a whole number of rows, sites and
+M4 and M5 tracks, which gives a die of 245.16 x 122.58 um (30,051.7 um2).
+This outline is fixed at RTL freeze (see `RTL freeze`_). The floorplan stops
+if a netlist would size a core more than one row pair away from it, and
+every signal pin is placed at an offset from the core corner recorded from
+the signed-off layout of run 08, so the pins keep their edges and order.
 
 Regions
 ~~~~~~~
@@ -503,8 +514,9 @@ wire, and the tree only has to balance its branches. The trunk follows the
 fan-out from the center described in *Design Methodology: ASICs with complex
 in-pixel processing for Pixel Detectors* (section Clock distribution and
 buffer tree synthesis). The longest route, to an outer tile, is about 175 um
-(61 um of trunk, 75 um of branch and 37 um to the leaf), and about 250 ps of
-insertion is planned for it.
+(61 um of trunk, 75 um of branch and 37 um to the leaf). The measured
+insertion and skew are given in the README's table of targets, from the
+clock report of the signed-off run.
 
 Macro clock pins are balanced with the flops around them rather than left on a
 separate macro tree. A macro input needs 55 + 8 = 63 ps of hold, while a macro
@@ -551,7 +563,7 @@ cells (planned)            63.0        100.0
 total                      126.0       200.0
 =========================  ==========  ============
 
-Over the 30,317 um2 core that is about 4.2 W/mm2. Signals use M1 to M7, and
+Over the 27,971 um2 core that is about 4.5 W/mm2. Signals use M1 to M7, and
 power uses M8 and M9 above the cell rails and the macros' M4 stripes.
 
 =====  ==========  =====================================  ========  ==============================
@@ -603,18 +615,17 @@ beat latency                                 11 of 12 cycles, worst case
 drain turn-around                            2 of 2 cycles
 full save                                    544 beats, 543 of 550 cycles first to last
 full restore                                 4,096 registers, 4,095 of 4,160 cycles
-cells                                        49,000 planned, ceiling 98,000
+cells                                        27,000 planned, ceiling 54,000
 SLVT                                         at most 28% of cells, LVT unrestricted
 hold buffers                                 3% planned, under 10% of cell area
-clock insertion and skew                     250 ps planned of 350 ps (420 ps on
-                                             ``clk_ctl``), skew at most 80 ps
+clock insertion and skew                     at most 350 ps (420 ps on ``clk_ctl``),
+                                             skew at most 80 ps
 static IR drop                               about 12 mV planned of 18.9 mV per rail
 ===========================================  =========================================
 
 The paths that use the 675 ps after a macro read are the page map read into
 the index and bound check, and the bitmap row read into the group search in
-stage 1. The cell ceiling in the limits is twice the estimate because
-synthesis settings alone move the count by half. You will find the count of each synthesis in runs/, recorded against 49,000.
+stage 1.
 
 RTL freeze
 ----------
@@ -626,14 +637,20 @@ goes into its commit message. The outline is fixed with it:
 ======================  ======================================================
 Item                    Frozen figure
 ======================  ======================================================
-die                     240.84 x 122.58 um, 29,522 um2
+die                     245.16 x 122.58 um, 30,051.7 um2, twice as wide as tall
 core                    236.52 x 118.26 um, 27,971 um2, twice as wide as tall
 cell area at floorplan  5,153 um2, scan flops included
 macro area              9,435 um2
 starting utilization    52.2% (cells and macros over the core)
 ======================  ======================================================
 
-One finding stands against the frozen RTL. The intake's skid register can no
-longer load, because the intake's ready is already low in every cycle in
-which its head is held, and coverage lists its lines as unreached. Its
-removal is a change with a reason from the coverage report.
+The die was first frozen at 240.84 x 122.58 um, with a margin of 2.16 um on
+every side, which is 1.965 to 1. Only the west and east margins were widened
+to make it 2:1, and the core, the macro places and the pin order are
+unchanged.
+
+One change has been made to the frozen RTL. The intake's skid register could
+no longer load, because the intake's ready is already low in every cycle in
+which its head is held, and the coverage report of run 08 listed its lines as
+unreached. It was removed with that report as the reason, and an RTL
+assertion now checks that a taken write finds the head empty or leaving.
