@@ -72,8 +72,21 @@ $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.odb FORCE
 $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/place.stamp
 	$(call run_layout,place,$(FLOW_BUILD)/floorplan.odb)
 
-# pictures of both stages
-pictures: $(FLOW_BUILD)/floorplan.png $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/final.png
+# pictures of the stages
+pictures: $(FLOW_BUILD)/floorplan.png $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/final.png layout-pictures
+
+# layout pictures for the README and the run records, macros labelled by group
+PYTHON_EXE ?= python3
+LAYOUT_PICTURE = $(PYTHON_EXE) scripts/layout_picture.py
+
+.PHONY: layout-pictures
+layout-pictures: $(FLOW_BUILD)/layout.png $(FLOW_BUILD)/layout_routed.png
+
+$(FLOW_BUILD)/layout.png: $(FLOW_BUILD)/final.def scripts/layout_picture.py
+	$(LAYOUT_PICTURE) --def $< --out $@
+
+$(FLOW_BUILD)/layout_routed.png: $(FLOW_BUILD)/final.def scripts/layout_picture.py
+	$(LAYOUT_PICTURE) --def $< --out $@ --routed
 
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.def flow/image.tcl
 	$(call run_picture,$(FLOW_BUILD)/final.def,$@)
@@ -170,13 +183,12 @@ $(FLOW_BUILD)/ir.rpt: $(FLOW_BUILD)/placed.odb flow/ir.tcl flow/setup.tcl flow/s
 # full sign-off from a clean checkout: every stage to GDS, the views, the command and the own checks
 # Every part runs even after one has failed, so that one call reports all misses.
 .PHONY: signoff
-signoff: final handoff final.png-picture
+signoff: final handoff layout-pictures
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FLOW_BUILD)/final.v CHECK_DEF=$(FLOW_BUILD)/final.def || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see signoff/pending"; exit 1; fi; \
 	echo "signoff: every check passed"
 
-.PHONY: final.png-picture
-final.png-picture: $(FLOW_BUILD)/final.png
