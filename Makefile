@@ -170,7 +170,8 @@ signoff-early: $(FLOW_BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # continuous integration: the test command that the README names
-ci: test-model signoff-function ci-flow eqcheck check-floorplan-bad signoff-early check-figures own-checks-bad clock-report-bad worst-paths-bad
+ci: test-model signoff-function ci-flow eqcheck check-floorplan-bad signoff-early check-figures own-checks-bad clock-report-bad worst-paths-bad \
+    handoff-sdc-written-bad
 	@echo "ci: passed"
 
 # static IR drop of the placed design
@@ -188,6 +189,7 @@ signoff: final handoff layout-pictures
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory handoff-sdc-check-bad views-check-bad || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FLOW_BUILD)/final.v CHECK_DEF=$(FLOW_BUILD)/final.def || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see signoff/pending"; exit 1; fi; \
 	echo "signoff: every check passed"

@@ -2,8 +2,9 @@
 
 source [file dirname [info script]]/../flow/corners.tcl
 
-# The file holds a line for every flop and macro clock pin at each corner, and the cell areas
-# for the hold-buffer share, for scripts/clock_report.py to judge.
+# The file holds a line for every flop and macro clock pin at each corner, another for each port
+# register under its interface, and the cell areas for the hold-buffer share, for
+# scripts/clock_report.py to judge.
 set arrival_file $::env(CLOCK_ARRIVALS)
 set_propagated_clock [all_clocks]
 
@@ -68,16 +69,62 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# find the port registers of each interface
+# A port register takes an input port at its D pin, or drives an output port, through
+# combinational cells alone. Clock gates and macros reached from a port are not registers.
+set flop_clocks [dict create]
+foreach entry $pins {
+    lassign $entry pin kind
+    if {$kind eq "flop"} {
+        dict set flop_clocks [get_full_name [$pin instance]] $pin
+    }
+}
+set interfaces {intake reg_in_* replay replay_* memory mem_* drain drain_* axi axi_*}
+foreach {interface pattern} $interfaces {
+    set registers [dict create]
+    foreach port [get_ports -quiet -filter "direction == input" $pattern] {
+        foreach pin [get_fanout -from $port -flat -endpoints_only] {
+            if {[regexp {^(.*)/D$} [get_full_name $pin] -> inst] && [dict exists $flop_clocks $inst]} {
+                dict set registers $inst 1
+            }
+        }
+    }
+    foreach port [get_ports -quiet -filter "direction == output" $pattern] {
+        foreach pin [get_fanin -to $port -flat -startpoints_only] {
+            set inst [get_full_name [$pin instance]]
+            if {[dict exists $flop_clocks $inst] && [dict get $flop_clocks $inst] eq $pin} {
+                dict set registers $inst 1
+            }
+        }
+    }
+    foreach inst [dict keys $registers] {
+        lappend pins [list [dict get $flop_clocks $inst] port $interface]
+    }
+    puts "clock arrivals: $interface has [dict size $registers] port registers"
+}
+
+# write the arrival of the rising edge at every pin, once for each role
 set written 0
+set arrivals [dict create]
 foreach entry $pins {
     lassign $entry pin kind group
+    set name [get_full_name $pin]
     foreach corner {slow fast} {
-        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-        foreach line [split $text \n] {
-            if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
-                puts $output [join [list $corner $clock $kind $group [get_full_name $pin] $early $late] \t]
-                incr written
+        if {![dict exists $arrivals $corner $name]} {
+            with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+            set edges {}
+            foreach line [split $text \n] {
+                if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+                    lappend edges [list $clock $early $late]
+                }
             }
+            dict set arrivals $corner $name $edges
+        }
+        foreach edge [dict get $arrivals $corner $name] {
+            lassign $edge clock early late
+            puts $output [join [list $corner $clock $kind $group $name $early $late] \t]
+            incr written
         }
     }
 }

@@ -13,6 +13,12 @@ HOLD_SHARE_LIMIT_PCT = 10.0
 
 CORNERS = ("slow", "fast")
 MACRO_GROUPS = ("state_bank", "staging", "bitmap", "page_map")
+SINK_KINDS = ("flop", "macro")
+
+# interfaces of the port registers, with their clock
+INTERFACES = {"intake": "clk", "replay": "clk", "memory": "clk", "drain": "clk", "axi": "clk_ctl"}
+# The top balances the command processor and the memory client to their mean together.
+BALANCED = ("intake", "replay", "memory")
 
 
 def read_arrivals(path):
@@ -76,7 +82,8 @@ def main():
     means = {}
     for corner in CORNERS:
         for clock, limit in INSERTION_LIMIT_PS.items():
-            sinks = [row for row in rows if row["corner"] == corner and row["clock"] == clock]
+            sinks = [row for row in rows if row["corner"] == corner and row["clock"] == clock
+                     and row["kind"] in SINK_KINDS]
             if not sinks:
                 judge(False, f"{clock} at {corner}: no arrivals, so insertion and skew cannot be computed")
                 continue
@@ -90,7 +97,8 @@ def main():
             judge(skew <= SKEW_LIMIT_PS, f"{clock} at {corner}: skew {skew:.1f} ps, limit {SKEW_LIMIT_PS:.0f}")
 
         # The divided clock is timed against clk across the boundary, so both trees count together.
-        both = [row["mid_ps"] for row in rows if row["corner"] == corner and row["clock"] in INSERTION_LIMIT_PS]
+        both = [row["mid_ps"] for row in rows if row["corner"] == corner and row["clock"] in INSERTION_LIMIT_PS
+                and row["kind"] in SINK_KINDS]
         if both:
             skew = max(both) - min(both)
             judge(skew <= SKEW_LIMIT_PS, f"clk and clk_ctl at {corner}: skew {skew:.1f} ps, limit {SKEW_LIMIT_PS:.0f}")
@@ -110,6 +118,30 @@ def main():
             offset = statistics.mean(pins) - statistics.mean(flops)
             say(f"{corner:6} {group:10} {len(pins):5d} {min(pins):7.1f} {max(pins):7.1f} "
                 f"{max(pins) - min(pins):7.1f} {offset:+9.1f}")
+
+    # arrival at the port registers of each interface
+    # Port budgets count from the mean arrival at these registers, so the figures are the ones
+    # that the top must balance its own registers to.
+    say("")
+    say(f"{'corner':6} {'interface':20} {'clock':8} {'regs':>5} {'min':>7} {'max':>7} {'mean':>7} {'range':>7}  (ps)")
+    for corner in CORNERS:
+        ports = [row for row in rows if row["corner"] == corner and row["kind"] == "port"]
+        for interface, clock in list(INTERFACES.items()) + [("+".join(BALANCED), "clk")]:
+            # A register on the ports of two interfaces counts once in their sum.
+            members = interface.split("+")
+            registers = list({row["pin"]: row for row in ports if row["group"] in members}.values())
+            if not registers:
+                judge(False, f"{interface} at {corner}: no port register arrivals")
+                continue
+            mids = [row["mid_ps"] for row in registers]
+            say(f"{corner:6} {interface:20} {clock:8} {len(mids):5d} {min(mids):7.1f} {max(mids):7.1f} "
+                f"{statistics.mean(mids):7.1f} {max(mids) - min(mids):7.1f}")
+            strays = sorted({row["clock"] for row in registers} - {clock})
+            if strays:
+                judge(False, f"{interface} at {corner}: port registers on {', '.join(strays)}, not only on {clock}")
+    unknown = sorted({row["group"] for row in rows if row["kind"] == "port"} - set(INTERFACES))
+    if unknown:
+        judge(False, f"port registers of unknown interfaces: {', '.join(unknown)}")
 
     # hold buffers
     say("")
