@@ -8,7 +8,8 @@ PICTURE_TOOL := openroad
 TOOL_THREADS := 8
 
 # four-state simulation of the testbench, compiled and run in one call
-SIM_RUN := $(SIM_TOOL) sim
+SIM_THREADS := 4
+SIM_RUN := $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # versions, part of every stage stamp so that a new tool reruns the flow
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(PNR_TOOL) -version 2>&1 | head -1; \
