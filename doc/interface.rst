@@ -221,6 +221,16 @@ beats. A parity error found during the save also sets `ERROR.PARITY`. A save
 leaves the shadow and the dirty bitmap unchanged, and the drain requests
 stay high after it.
 
+A save starts at the rising edge at which `drain_ack[11]` counts (see
+`Drain sequence`_) or, when the requests are already held, at the rising
+edge that takes the last of the address and data transfers of the `CTRL`
+write. If a save that writes at least one beat starts at rising edge n,
+`mem_wr_valid` is high from rising edge n+26 at the latest. The bound
+includes intake writes that are still on their way to the shadow and a
+first beat that takes words from four groups. It does not apply while a
+page map access is in progress on the AXI4-Lite port, because such an
+access can hold back the command or the last intake write.
+
 With `mem_wr_ready` always high, a full context leaves at one beat a cycle:
 at most 550 cycles from the first beat to the last. Every beat reaches the
 memory write port at most 12 cycles after the bitmap row read of the group

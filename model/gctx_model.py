@@ -182,3 +182,36 @@ def restore(shadow, beats, length):
     for address, data in result.registers:
         shadow.write(address, data)
     return result
+
+
+# save start, in rising edges from the last drain acknowledge or the held command to the first
+# write request
+SAVE_START_DELAY = {"drain": 4, "held": 7}
+INTAKE_SETTLE = 5
+FIRST_REQUEST = 11
+FILL_GROUPS = 4
+
+
+def first_beat_groups(words):
+    """Return how many groups of a record give words to its first beat."""
+    groups = 0
+    taken = 0
+    position = 0
+    while position < len(words) and taken < WORDS_PER_BEAT:
+        size = 1 + bin(words[position] & 0xFFFF).count("1")
+        groups += 1
+        taken += size
+        position += size
+    return groups
+
+
+def first_request_cycles(start, writes_in_flight, groups):
+    """Return the cycles from the start of a save to its first write request, or None."""
+    if groups == 0:
+        return None
+    settle = INTAKE_SETTLE if writes_in_flight else 0
+    return SAVE_START_DELAY[start] + settle + FIRST_REQUEST + groups - 1
+
+
+# Every group adds a header and at least one register, so no first beat waits for more groups.
+SAVE_START_LIMIT = max(first_request_cycles(start, True, FILL_GROUPS) for start in SAVE_START_DELAY)

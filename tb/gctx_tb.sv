@@ -236,6 +236,16 @@ module gctx_tb;
   longint save_last_cycle = 0;
   bit save_reported = 0;
 
+  // save start latency, in rising edges from the start event to the first write request
+  longint save_event_cycle = -1;
+  longint save_request_cycle = -1;
+  bit save_start_judged = 0;
+  longint save_start_latency = -1;
+  longint save_start_worst = -1;
+  int save_start_count = 0;
+  bit save_map_access = 0;
+  int save_start_exempt = 0;
+
   // restore scoreboard
   bit restore_active = 0;
   bit restore_applied = 0;
@@ -612,10 +622,47 @@ module gctx_tb;
     end
   endtask
 
+  // Judge the first write request of a save once both its start event and the request are known.
+  // An event shows in the sample before the edge that takes it and the request in the sample after
+  // the edge that raises it, hence the one cycle taken off. The bound does not hold while a page map
+  // access is in progress, so such a save is only reported.
+  function automatic void judge_save_start();
+    longint deadline;
+    if (!save_active || save_start_judged || save_event_cycle < 0)
+      return;
+    deadline = save_event_cycle + longint'(SAVE_START_LIMIT) + 1;
+    if (save_request_cycle >= 0) begin
+      save_start_latency = save_request_cycle - save_event_cycle - 1;
+      save_start_judged = 1;
+      if (save_map_access) begin
+        save_start_exempt++;
+        return;
+      end
+      save_start_count++;
+      if (save_start_latency > save_start_worst)
+        save_start_worst = save_start_latency;
+      if (save_request_cycle > deadline)
+        fail($sformatf("first write request of the save %0d cycles after its start, bound %0d",
+                       save_start_latency, SAVE_START_LIMIT));
+    end else if (save_snapshot && save_expected.size() > 0 && cycle > deadline && !save_map_access) begin
+      save_start_judged = 1;
+      fail($sformatf("no write request within %0d cycles of the save start", SAVE_START_LIMIT));
+    end
+  endfunction
+
   task automatic monitor_save();
     bit [39:0] expected_address;
     if (!started)
       return;
+
+    // start of the save and its first write request
+    if (save_active && save_needs_drain && save_event_cycle < 0 && drain_done_cycle > save_start_cycle)
+      save_event_cycle = drain_done_cycle;
+    if (save_active && save_request_cycle < 0 && map_busy > 0 && (!save_needs_drain || save_event_cycle >= 0))
+      save_map_access = 1;
+    if (save_active && mem_wr_valid && save_request_cycle < 0 && !main_reset_near())
+      save_request_cycle = cycle;
+    judge_save_start();
 
     // fix the expected record once the intake is closed
     if (save_active && !save_snapshot) begin
@@ -745,6 +792,10 @@ module gctx_tb;
   task automatic finish();
     if (turnaround_checks == 0)
       fail("no drain turn-around was checked");
+    if (save_start_count > 0)
+      $display("FIGURE save_start_cycles %0d", save_start_worst);
+    if (save_start_exempt > 0)
+      note($sformatf("%0d save starts not judged because of a page map access", save_start_exempt));
     if (error_count == 0) begin
       note($sformatf("test %s passed", test_name));
       $display("BENCH PASS");
@@ -1077,17 +1128,29 @@ module gctx_tb;
       save_first_cycle = -1;
       save_last_cycle = -1;
       save_expected = {};
+      save_event_cycle = -1;
+      save_request_cycle = -1;
+      save_start_judged = 0;
+      save_start_latency = -1;
+      save_map_access = 0;
       drain_allowed = !held;
       command_running = 1;
       command(COMMAND_SAVE);
-      if (!save_needs_drain)
+
+      // With the requests held, the save starts at the edge that takes the CTRL write, the edge
+      // after the sample in which the master judged the transfer.
+      if (!save_needs_drain) begin
         save_snapshot_due = 1;
+        save_event_cycle = u_axi.write_taken_cycle + 1;
+        judge_save_start();
+      end
       else if (check_drain_state)
         expect_state(STATE_DRAIN, "right after a SAVE command");
     endtask
 
     task automatic end_save();
       bit [31:0] length;
+      string start_name;
       wait_idle();
       if (!save_snapshot) begin
         if (!save_needs_drain || drain_done_cycle > save_start_cycle)
@@ -1097,6 +1160,9 @@ module gctx_tb;
       end
       if (save_index != save_expected.size())
         fail($sformatf("save wrote %0d beats of a %0d-beat record", save_index, save_expected.size()));
+      judge_save_start();
+      if (save_expected.size() > 0 && !save_start_judged)
+        fail("the start of a save that wrote beats was not measured");
       save_active = 0;
       stall_active = 0;
       drain_allowed = 0;
@@ -1117,6 +1183,14 @@ module gctx_tb;
       else
         note($sformatf("save at 0x%010h: %0d beats, %0d dirty registers", save_base, save_expected.size(),
                        model.dirty_count()));
+      if (save_start_latency >= 0) begin
+        start_name = "SAVE command";
+        if (save_needs_drain)
+          start_name = "last drain acknowledge";
+        if (save_map_access)
+          start_name = {start_name, ", not judged because of a page map access"};
+        note($sformatf("first write request %0d cycles after the %s", save_start_latency, start_name));
+      end
       check_idle();
     endtask
 

@@ -14,6 +14,7 @@ package gctx_tb_pkg;
   localparam int FULL_SAVE_LIMIT = 550;
   localparam int FULL_RESTORE_LIMIT = 4160;
   localparam int DRAIN_WAIT_LIMIT = 1024;
+  localparam int SAVE_START_LIMIT = 26;
   // The requests fall 4 cycles after the record end. Allow four times that, since the
   // specification gives no count.
   localparam int RELEASE_LIMIT = 16;

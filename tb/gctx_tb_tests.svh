@@ -62,6 +62,8 @@
     // Forget a command that a reset or a release has stopped.
     task automatic cancel_command();
       save_active = 0;
+      save_event_cycle = -1;
+      save_request_cycle = -1;
       save_snapshot = 0;
       restore_active = 0;
       restore_applied = 0;
@@ -1041,6 +1043,7 @@
       bit [31:0] data;
       int accepted;
       int accepted_before;
+      int singles [$];
       program_full_map();
       push_random_writes(300);
       wait_intake();
@@ -1272,6 +1275,29 @@
       restore(base + 40'hA_0000, record_length[$]);
       wait_intake();
       save(base + 40'hB_0000);
+
+      // A save taken at once, with the requests held, while the intake streams writes. Each
+      // dirty group holds one register and the first dirty row is row 2, so the first beat waits
+      // for writes in flight and for four groups, and a scan that starts on a clean row is late.
+      note("SAVE with the requests held while the intake streams writes");
+      clear();
+      singles = {};
+      for (int row = 2; row < 64; row++)
+        singles.push_back(row * 64 + 16 * random.below(4) + random.below(BANKS));
+      foreach (singles[k])
+        push_random(full_address(singles[k]));
+      wait_intake();
+      accepted_before = intake_count;
+      for (int round = 0; round < 4; round++)
+        foreach (singles[k])
+          push_random(full_address(singles[k]));
+      while (intake_count < accepted_before + 40)
+        @(negedge clk);
+      if (!held)
+        fail("drain requests not held before the streaming SAVE");
+      save(base + 40'hC_0000);
+      wait_intake();
+      save(base + 40'hD_0000);
     endtask
 
     // ---------------------------------------------------------------------------

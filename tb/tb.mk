@@ -5,39 +5,46 @@ TB_THREADS ?= 4
 TB_PERIOD_NS ?= 0.943
 TB_TIMEOUT ?= 300
 TB_RUNS := tb/runs.txt
-TB_SOURCES := tb/gctx_tb_pkg.sv tb/gctx_tb_axi.sv tb/gctx_tb_memory.sv tb/gctx_tb_downstream.sv \
-    tb/gctx_tb_intake.sv tb/gctx_tb_turnaround.sv tb/gctx_tb.sv
 TB_INCLUDES := tb/gctx_tb_tests.svh
-TB_MACROS := $(sort $(wildcard macros/*.v))
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TB_FILES = $(TB_MACROS) $(RTL_FILES) $(TB_SOURCES)
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+TB_FILES = $(RTL_FILES) $(BENCH_FILES)
 
-.PHONY: bench bench-poppy bench-model
+.PHONY: bench bench-verilator bench-model
 
-# file list for both simulators
+# file list for both simulators, in the order of the sign-off bench build
 $(TB_BUILD)/files.f: design.json tb/tb.mk FORCE
 	@mkdir -p $(TB_BUILD)
 	@printf '%s\n' $(TB_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Verilator build, as the sign-off bench check makes it
-$(TB_BUILD)/verilator/gctx_tb: $(TB_BUILD)/files.f $(TB_FILES) $(TB_INCLUDES)
-	@echo "bench: building with Verilator, log $(TB_BUILD)/verilator.log"
-	@verilator --binary --timing --assert --x-initial unique --x-assign unique -j $(TB_THREADS) -Wno-fatal -Itb \
-	    --top-module gctx_tb \
-	    --Mdir $(TB_BUILD)/verilator -o gctx_tb -f $(TB_BUILD)/files.f > $(TB_BUILD)/verilator.log 2>&1 \
-	    || { grep -h '%Error' $(TB_BUILD)/verilator.log | head -20; exit 1; }
-
-bench: $(TB_BUILD)/verilator/gctx_tb
-	@python3 tb/run_bench.py --runs $(TB_RUNS) --logs $(TB_BUILD)/verilator/logs --label verilator \
-	    --period-ns $(TB_PERIOD_NS) --timeout $(TB_TIMEOUT) -- $(TB_BUILD)/verilator/gctx_tb
-
 # The four-state simulator compiles and runs in one call, so each run rebuilds.
-bench-poppy: $(TB_BUILD)/files.f
-	@if [ -z "$(SIM_RUN)" ]; then echo "bench-poppy: SIM_RUN is not set by tools/tools.mk"; exit 1; fi
+bench: $(TB_BUILD)/files.f
+	@if [ -z "$(SIM_RUN)" ]; then echo "bench: SIM_RUN is not set by tools/tools.mk"; exit 1; fi
+	@echo "bench: $(words $(TB_FILES)) files, logs in $(TB_BUILD)/four_state/logs"
 	@python3 tb/run_bench.py --runs $(TB_RUNS) --logs $(TB_BUILD)/four_state/logs --label four-state \
 	    --period-ns $(TB_PERIOD_NS) --timeout $(TB_TIMEOUT) -- \
 	    $(SIM_RUN) -f $(TB_BUILD)/files.f -I tb --top gctx_tb
+
+# Verilator build with the options, defines and optimization of the sign-off bench check
+# That check also compiles a timescale preamble and a probe of its own, which are left out.
+VERILATOR_DIR = $(TB_BUILD)/verilator
+VERILATOR_OPTIONS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench \
+    --top-module gctx_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
+    --output-split-cfuncs 1000 -Itb -Imacros -Irtl -I.
+
+$(VERILATOR_DIR)/obj/bench: $(TB_BUILD)/files.f $(TB_FILES) $(TB_INCLUDES)
+	@echo "bench-verilator: building, log $(VERILATOR_DIR)/build.log"
+	@rm -rf $(VERILATOR_DIR)/obj && mkdir -p $(VERILATOR_DIR)
+	@verilator $(VERILATOR_OPTIONS) --Mdir $(VERILATOR_DIR)/obj -f $(TB_BUILD)/files.f > $(VERILATOR_DIR)/build.log 2>&1 \
+	    || { grep -h '%Error' $(VERILATOR_DIR)/build.log | head -20; exit 1; }
+	@MAKEFLAGS= make -s -C $(VERILATOR_DIR)/obj -f Vbench.mk -j $(TB_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	    >> $(VERILATOR_DIR)/build.log 2>&1 || { tail -20 $(VERILATOR_DIR)/build.log; exit 1; }
+
+bench-verilator: $(VERILATOR_DIR)/obj/bench
+	@python3 tb/run_bench.py --runs $(TB_RUNS) --logs $(VERILATOR_DIR)/logs --label verilator \
+	    --period-ns $(TB_PERIOD_NS) --timeout $(TB_TIMEOUT) -- $(VERILATOR_DIR)/obj/bench +verilator+seed+1
 
 # reference model tests
 bench-model:

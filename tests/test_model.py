@@ -2,6 +2,7 @@
 
 import json
 import random
+import re
 import sys
 from pathlib import Path
 
@@ -48,6 +49,7 @@ def full_shadow():
 
 RECORDS = load("model_records.json")
 REPLAYS = load("model_replays.json")
+SAVE_STARTS = load("model_save_starts.json")
 
 
 @pytest.mark.parametrize("name", sorted(RECORDS))
@@ -229,3 +231,36 @@ def test_random_round_trips():
         assert not result.record_error
         assert len(words) == sum(shadow.dirty) + sum(
             1 for group in range(256) if shadow.group_mask(group))
+
+
+@pytest.mark.parametrize("name", sorted(SAVE_STARTS))
+def test_save_start(name):
+    case = SAVE_STARTS[name]
+    words, _ = build_shadow(case).record_words()
+    groups = model.first_beat_groups(words)
+    assert groups == case["groups"]
+    cycles = model.first_request_cycles(case["start"], case["writes_in_flight"], groups)
+    assert cycles == case["cycles"]
+    assert cycles is None or cycles <= model.SAVE_START_LIMIT
+
+
+def test_save_start_full_context():
+    words, _ = full_shadow().record_words()
+    assert model.first_beat_groups(words) == 1
+    assert model.first_request_cycles("drain", False, 1) == 15
+
+
+def test_save_start_limit():
+    assert model.SAVE_START_LIMIT == 26
+    assert model.first_request_cycles("drain", True, model.FILL_GROUPS) < model.SAVE_START_LIMIT
+    single_groups = [0x00000001, 1] * 8
+    assert model.first_beat_groups(single_groups) == model.FILL_GROUPS
+
+
+def test_save_start_limit_in_spec_and_bench():
+    spec = (ROOT / "doc" / "interface.rst").read_text()
+    stated = re.findall(r"`mem_wr_valid`\s+is\s+high\s+from\s+rising\s+edge\s+n\+(\d+)", spec)
+    assert [int(figure) for figure in stated] == [model.SAVE_START_LIMIT]
+    bench = (ROOT / "tb" / "gctx_tb_pkg.sv").read_text()
+    limit = re.findall(r"localparam int SAVE_START_LIMIT = (\d+);", bench)
+    assert [int(figure) for figure in limit] == [model.SAVE_START_LIMIT]
