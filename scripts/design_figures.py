@@ -98,7 +98,7 @@ class Def:
         return statements
 
     def core(self):
-        """Core box from the rows, which must sit at one margin inside the die."""
+        """Core box from the rows, which must sit centred in the die."""
         heights = sorted({row[1] for row in self.rows})
         if len(heights) < 2:
             raise CheckError("the DEF has fewer than two rows")
@@ -106,7 +106,7 @@ class Def:
         core = (min(row[0] for row in self.rows), min(row[1] for row in self.rows),
                 max(row[2] for row in self.rows), max(row[1] for row in self.rows) + row_height)
         margins = (core[0] - self.die[0], core[1] - self.die[1], self.die[2] - core[2], self.die[3] - core[3])
-        if max(margins) - min(margins) > 0.01:
+        if abs(margins[0] - margins[2]) > 0.01 or abs(margins[1] - margins[3]) > 0.01:
             raise CheckError(f"the rows leave margins of {margins} um, so the core is not found")
         return core
 
