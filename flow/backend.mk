@@ -60,7 +60,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds_merge.py
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_VIEWS := $(foreach corner,slow fast,$(HANDOFF)/gctx_$(corner).lib $(HANDOFF)/gctx_$(corner).spef) \
     $(HANDOFF)/gctx.lef $(HANDOFF)/gctx.v $(HANDOFF)/gctx.gds $(HANDOFF)/gctx_func.sdc $(HANDOFF)/gctx_shift.sdc \
-    $(HANDOFF)/gctx_views.sdc $(HANDOFF)/gctx_clock.rpt
+    $(HANDOFF)/gctx_views.sdc $(HANDOFF)/gctx_clock.rpt $(HANDOFF)/gctx_scan_chains.txt
 
 .PHONY: handoff-sdc-written-bad handoff-sdc-check handoff-sdc-check-bad views-check views-check-bad
 
@@ -111,6 +111,11 @@ $(HANDOFF)/gctx_fast.lib $(HANDOFF)/gctx_fast.spef &: \
 
 $(HANDOFF)/gctx.gds: $(FLOW_BUILD)/final.gds
 	cp $< $@
+
+# scan chain order, traced from the hand-off netlist
+$(HANDOFF)/gctx_scan_chains.txt: $(HANDOFF)/gctx.v $(CHECK_CELLS) scripts/scan_order.py scripts/scan_flush.py
+	python3 scripts/scan_order.py --netlist $< --cells $(CHECK_CELLS) --macros $(CHECK_MACROS) \
+	    --work $(HANDOFF_WORK)/scan_order --out $@
 
 $(HANDOFF)/gctx_clock.rpt: $(FLOW_BUILD)/final.odb scripts/clock_report.py scripts/clock_arrivals.tcl $(BACKEND_SETUP)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)

@@ -6,7 +6,7 @@ file mkdir $out_dir
 set_thread_count $thread_count
 
 # read the libraries at each corner
-# Setup is judged at slow (SS, 0.63 V, 100 C) and hold at fast (FF, 0.77 V, 25 C). The macros
+# Setup is judged at slow (SS, 0.63 V, 100 C) and hold at fast (FF, 0.77 V, 0 C). The macros
 # have one typical view, which serves both corners.
 # A session that writes timing views reads one corner alone (FLOW_CORNERS), because with both
 # loaded the fast view takes the slow clock-to-output.
