@@ -137,6 +137,24 @@ ci-flow: place check-floorplan check-floorplan-outline-bad
 # project checks that the sign-off command does not make
 include signoff/checks.mk
 
+# DRC of the final layout on other windows, one run a seed, and the windows counted over all runs
+# The whole sign-off run checks 65 of the 325 windows of this die, so more seeds reach more of it.
+DRC_SEEDS := 11 12 13 14
+DRC_WINDOWS = $(PYTHON_EXE) scripts/drc_windows.py --def $(FLOW_BUILD)/final.def
+
+.PHONY: drc-seeds drc-windows-bad
+drc-seeds: $(FLOW_BUILD)/final.gds
+	@status=0; for seed in $(DRC_SEEDS); do \
+	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
+	        --out $(SIGNOFF_OUT)/drc_seed$$seed || status=1; \
+	done; \
+	$(DRC_WINDOWS) $(SIGNOFF_OUT)/gctx $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/drc_seed$(seed)) || status=1; \
+	exit $$status
+
+# A folder without the command's report must fail the count.
+drc-windows-bad: $(FLOW_BUILD)/final.def
+	$(call expect_failure,$(DRC_WINDOWS) tests/cases,drc-windows-bad)
+
 # worst setup and hold endpoints of a sign-off run, as tables for the run records
 WORST_PATHS = python3 scripts/worst_paths.py
 
