@@ -209,6 +209,7 @@ def trace_chains(netlist, directions, chain_count=CHAIN_COUNT):
             raise CheckError(f"the netlist has no port {port}")
         net = port
         members, inversions, end = [], 0, None
+        arrivals = []
         while True:
             after = successors(net)
             if len(after) != 1:
@@ -224,11 +225,13 @@ def trace_chains(netlist, directions, chain_count=CHAIN_COUNT):
                 raise CheckError(f"chain {chain} meets {instance} a second time")
             seen.add(instance)
             members.append(instance)
+            arrivals.append(inversions)
             if len(outputs[instance]) != 1:
                 raise CheckError(f"scan flop {instance} has {len(outputs[instance])} connected outputs")
             output, net = outputs[instance][0]
             inversions += output == "QN"
-        chains.append({"chain": chain, "members": members, "inversions": inversions, "end": end})
+        chains.append({"chain": chain, "members": members, "inversions": inversions, "end": end,
+                       "arrivals": arrivals})
     scan_flops = {name for name, master in masters.items() if is_scan_flop(directions, master)}
     return chains, scan_flops, seen
 

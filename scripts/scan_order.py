@@ -34,15 +34,17 @@ def main():
     # write one line a flop, from scan-in to scan-out
     lines = [f"# Scan chains of {TOP}, traced from {pathlib.Path(args.netlist).name} by scripts/scan_order.py.",
              "# Every flop shifts on the rising edge of clk while scan_en is high, which opens every clock",
-             "# gate, clk_ctl's included. Each SDFH flop drives the next scan input from QN, so the value",
-             "# inverts at every flop; the inversions column counts them from scan-in to scan-out, buffers",
-             "# and inverters on the way included.",
+             "# gate, clk_ctl's included. Each SDFH flop drives the next scan input from QN, so a value",
+             "# inverts at every flop, and at every inverter that the router put on the way. A chain line",
+             "# counts the inversions from the scan input to the scan output, and a flop line those from",
+             "# the scan input to the flop's SI pin, the flop's QN not included.",
              "# chain <index> <scan input> <scan output> <flops> <inversions>",
-             "# <position, 1 next to the scan input> <instance>"]
+             "# <position, 1 next to the scan input> <instance> <inversions>"]
     for chain in chains:
         index = chain["chain"]
         lines.append(f"chain {index} scan_in[{index}] {chain['end']} {len(chain['members'])} {chain['inversions']}")
-        lines += [f"{position} {name}" for position, name in enumerate(chain["members"], 1)]
+        lines += [f"{position} {name} {inverted}"
+                  for position, (name, inverted) in enumerate(zip(chain["members"], chain["arrivals"]), 1)]
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
     lengths = [len(chain["members"]) for chain in chains]
     print(f"scan order: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops written to {args.out}")
