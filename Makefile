@@ -204,7 +204,7 @@ $(FLOW_BUILD)/ir.rpt: $(FLOW_BUILD)/placed.odb flow/ir.tcl flow/setup.tcl flow/s
 .PHONY: signoff
 signoff: final handoff layout-pictures
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory handoff-sdc-check-bad views-check-bad || status=1; \
@@ -212,3 +212,11 @@ signoff: final handoff layout-pictures
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see signoff/pending"; exit 1; fi; \
 	echo "signoff: every check passed"
 
+# release run: the whole sign-off under the release bars, then DRC on the windows of four more seeds
+.PHONY: release
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory drc-seeds || status=1; \
+	if [ $$status -ne 0 ]; then echo "release: some checks failed"; exit 1; fi; \
+	echo "release: every check passed"
