@@ -1,172 +1,725 @@
 Garcinia-CTX integration notes
 ==============================
 
-The chip carries four copies of ``gctx``, one beside each graphics engine.
-Each copy is a hard block with its own clock, resets, command processor
-intake, replay port, memory client port, twelve drain pairs and AXI4-Lite
-slave. The memory client is on the south edge, intake and replay on the west,
-the drain pairs on the east, and AXI4-Lite with the clock, resets,
-``ctl_phase`` and scan on the north. The outline is planned at 246.24 um by
-123.12 um and is fixed at RTL freeze. The port list and the protocol rules are
-in the Garcinia-CTX interface specification. This page gives what the chip
-must provide around the block.
+Garcinia-CTX (``gctx``) keeps a shadow copy of the context registers that the
+command processor writes to its graphics engine. When the engine is preempted,
+the block drains the twelve downstream stages and saves the dirty registers to
+memory through its memory client, and a restore reads them back and replays
+them downstream. The chip carries four copies, one beside each graphics
+engine. Every copy is the same hard block with the same views, and has its own
+clock, resets, register intake, replay port, memory client port, twelve drain
+pairs and AXI4-Lite slave. The ports and protocols are given in the
+Garcinia-CTX interface specification. The figures below are those of run 11,
+the signed-off layout of the 2:1 die, unless a row names another run. Runs 09
+to 11 built the same layout, and their figures are equal.
 
 
-Placement
----------
+Outline and placement
+---------------------
 
-You can place a copy at R0 or MY. MY swaps the west and east pin edges. Other
-orientations would turn the macros out of the orientations that the block was
-built and checked with. All copies are the same block, with the same views.
+The block is a rectangle of 245.16 x 122.58 um (30,051.7 um2), twice as wide
+as tall. The core is 236.52 x 118.26 um and lies 4.32 um from the west and
+east edges and 2.16 um from the south and north edges, so its lower-left
+corner is at (4.32, 2.16) um in the block's coordinates. The LEF gives the
+outline as ``SIZE 245.16 BY 122.58`` with the origin at the lower-left corner.
 
-The power pins are the VDD and VSS straps on M9 (22 pairs, vertical). Connect
-the chip grid to each of them, because the block's drop analysis feeds each
-strap.
+You can place each copy at R0 or mirrored about its vertical axis (MY), as the
+chip's floorplan needs. MY swaps the west and east pin edges, so the intake
+and replay pins face east and the drain pins west. A pin or strap at x moves
+to 245.16 - x, which reverses the order of the north and south pins given
+below and puts each VSS strap east of its VDD strap. Layers and the places
+along the west and east edges do not change. Other orientations would turn
+the macros out of R0 and MY, in which the block was built and checked, and
+are not supported. The LEF declares ``SYMMETRY X Y``, so a tool that takes
+the symmetry to limit orientations accepts MY.
+
+The LEF obstructs every layer from M1 to M9 over the whole outline. No chip
+wire can cross the block, and the supplies connect only at the M9 pin shapes.
 
 
-Clocking
---------
+Pins
+----
 
-``clk`` runs at 1.06 GHz (943 ps). The block divides it by two inside to make
-``clk_ctl``, the clock of the AXI4-Lite slave and the control registers, and
-the chip provides only ``clk``. The AXI4-Lite master must launch and capture
-on ``clk_ctl`` edges. It can run on ``clk`` and take ``ctl_phase`` as its
-clock enable, so that its flops update at the end of each ``clk`` cycle in
-which ``ctl_phase`` is high. The AXI4-Lite paths are then two-cycle paths of
-``clk`` at the top. ``ctl_phase`` stays high while both resets are asserted,
-and the phase is set when the first reset is released. Use each copy's own
-``ctl_phase``, because copies that leave reset at different times can run on
-opposite phases.
+The block has 865 signal pins and the two supply pins. Every signal pin sits
+on the die edge, on M4 (0.084 x 0.024 um) or M6 (0.070 x 0.032 um) on the west
+and east edges and on M5 (0.024 x 0.084 um) or M7 (0.032 x 0.070 um) on the
+north and south edges. Places are measured in R0 from the block's lower-left
+corner, along the edge.
 
-Port budgets count from the mean clock arrival at the block's port registers.
-The command processor and the memory client must be balanced at the top to the
-same insertion figure as the block (planned 250 ps, at most 350 ps, and given
-with the hand-off), so that the figures below hold on both sides. The drain
-stages and the AXI4-Lite master are timed the same way, and any skew between
-their flops and the block comes out of the outside figure.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 7 14 33 16
 
-=======================  ===========  ================  ===============
-Interface                Clock        Outside (chip)    Inside (block)
-=======================  ===========  ================  ===============
-register intake, replay  ``clk``      380 ps            535 ps
-memory client            ``clk``      470 ps            445 ps
-drain pairs              ``clk``      510 ps            405 ps
-AXI4-Lite                ``clk_ctl``  850 ps            1,008 ps
-``ctl_phase``            ``clk``      471.5 ps (50%)    443.5 ps
-scan, in shift           10 ns        4,000 ps (40%)    5,972 ps
-=======================  ===========  ================  ===============
+   * - Edge
+     - Interface
+     - Pins
+     - Layers
+     - Order
+     - Span (um)
+   * - west
+     - register intake, replay
+     - 100
+     - M4 (55), M6 (45)
+     - From the north, the 50 intake pins, then the 50 replay pins.
+     - y 72.21 to 61.33 (intake), 59.02 to 40.72 (replay)
+   * - east
+     - drain pairs
+     - 24
+     - M6
+     - From the north, ``drain_req[0]``, ``drain_ack[0]``, ``drain_req[1]``
+       and so on to ``drain_ack[11]``, at a pitch of 0.128 um.
+     - y 71.70 to 68.75
+   * - north
+     - AXI4-Lite, clock, resets, ``ctl_phase``, scan
+     - 143
+     - M5 (83), M7 (60)
+     - From the west, as in the table below.
+     - x 4.19 to 240.91
+   * - south
+     - memory client
+     - 598
+     - M5 (345), M7 (253)
+     - From the west, addresses, then handshakes and write data, then read
+       data mixed with write data, as in the table below.
+     - x 21.26 to 180.88
 
-The inside figure already takes off the 28 ps of setup uncertainty. Minimum
-input and output delays are 0, each input is driven by a ``BUFx2_ASAP7_75t_L``
-and each output loaded with 4 fF. Each functional port is registered beside
-its pin, and no combinational path crosses the block. In scan shift
-``scan_en`` is 1 and all ports run on ``clk`` at 10 ns.
+.. list-table:: North edge, from the west
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - x (um)
+     - Pins
+     - Contents
+   * - 4.19 to 4.28
+     - 3
+     - ``axi_awaddr[1]``, ``axi_awaddr[0]``, ``axi_araddr[1]``, address bits
+       that the block does not read
+   * - 13.12 to 13.40
+     - 4
+     - ``scan_in[0]``, ``rst_n``, ``ctl_rst_n``, ``scan_out[0]``
+   * - 13.46 to 18.97
+     - 102
+     - the other AXI4-Lite pins
+   * - 19.07
+     - 1
+     - ``ctl_phase``
+   * - 32.32 to 216.85
+     - 32
+     - ``scan_in[i]`` and ``scan_out[i]`` for i = 1 to 15 in index order,
+       with ``scan_en`` at 34.91 and ``clk`` at 120.64, between
+       ``scan_out[7]`` and ``scan_in[8]``
+   * - 240.91
+     - 1
+     - ``axi_araddr[0]``, not read
+
+.. list-table:: South edge, from the west
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - x (um)
+     - Pins
+     - Contents
+   * - 21.26 to 35.47
+     - 80
+     - ``mem_rd_addr`` and ``mem_wr_addr``, interleaved
+   * - 43.36 to 82.14
+     - 155
+     - 148 bits of ``mem_wr_data``, one of ``mem_rsp_data``, and the
+       handshakes ``mem_rsp_ready`` (44.32), ``mem_rsp_valid`` (46.22),
+       ``mem_rd_valid`` (54.68), ``mem_wr_ready`` (54.97), ``mem_wr_valid``
+       (55.07) and ``mem_rd_ready`` (55.16)
+   * - 115.45 to 128.80
+     - 181
+     - 123 bits of ``mem_rsp_data`` and 58 of ``mem_wr_data``
+   * - 164.24 to 180.88
+     - 182
+     - 132 bits of ``mem_rsp_data`` and 50 of ``mem_wr_data``
+
+Within a bus the bits follow the port registers behind them, not their index,
+so take each pin from the LEF. The places were recorded from the signed-off
+layout of run 08 (die 240.84 x 122.58 um) as offsets from the core's
+lower-left corner, and have been kept since in ``flow/pin_places.txt``, one
+line a pin with its edge, layer, offset, width and height, in order from the
+north or the west. Because the west margin has since grown by 2.16 um, the
+north and south pins lie 2.16 um further east in the die than in run 08, and
+the west and east pins keep their heights. The LEF of the hand-off is the
+authority. It matches the table for every pin except the 313 M7 pins, which
+lie 0.016 um east of their recorded offsets.
+
+
+Power
+-----
+
+VDD and VSS are pins on M9, 22 vertical straps each, 1.6 um wide at a pitch of
+10.8 um, from y = 2.151 to 120.429 um. The VDD straps are centred at
+x = 8.42 + 10.8k um and the VSS straps at x = 5.82 + 10.8k um (k = 0 to 21),
+so in R0 each VSS strap stands 2.6 um west of its VDD strap. Inside the block,
+11 VDD and 11 VSS straps on M8, horizontal, 1.6 um wide at a pitch of 10.8 um,
+form a mesh with the M9 straps.
+
+Connect the chip grid to all 44 strap pins. The drop below was computed by the
+sign-off command with ideal supplies at every M9 pin shape, so a strap that
+you leave unfed raises it.
+
+.. list-table:: Static IR drop at SS, 0.63 V, in the workload test (run 11)
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - Rail
+     - Drop
+     - Worst place
+     - Block's share
+   * - VDD
+     - 1.55% (9.76 mV)
+     - page map macro
+     - 3% (18.9 mV)
+   * - VSS
+     - 1.56% (9.81 mV)
+     - bitmap macro
+     - 3% (18.9 mV)
+
+The drop limit is shared between the levels, because their drops add. The
+block's share is 3% per rail from its M9 pins down, and the chip grid's drop
+up to those pins comes on top. Keep the chip's own share within its total
+limit less the block's 3%.
+
+.. list-table:: Power at SS in the workload test (run 11)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Power (mW)
+     - Current at 0.63 V (mA)
+   * - standard cells
+     - 5.2
+     - 8.3
+   * - 20 SRAM macros, estimate
+     - 125.5
+     - 199.2
+   * - total
+     - 130.7
+     - 207.5
+
+The macro figure is an estimate, because the macros have typical-only views.
+It is also pessimistic. The sign-off command adds the specification's macro
+powers (63.0 mW in all) to the power that the macros' own views give (62.5
+mW), so each macro counts about twice, in the power and in the IR drop above.
+The activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+
+Clocks
+------
+
+``clk`` runs at 943 ps (1.06 GHz) and is the only clock that you provide. It
+enters near the centre of the north edge, at x = 120.64 um, 1.94 um west of
+the centre line (124.52 um when mirrored). Inside, the clock gate
+``u_clocks.u_ctl_gate`` passes every second ``clk`` pulse to make ``clk_ctl``
+(1,886 ps, with the high time of ``clk``), which clocks the AXI4-Lite slave
+and the control registers.
+
+The AXI4-Lite master must sample and drive the AXI4-Lite ports at ``clk_ctl``
+rising edges. The block marks them with ``ctl_phase``, a flop output that is
+high in the ``clk`` cycle that ends on a ``clk_ctl`` rising edge. Run the
+master on ``clk`` with ``ctl_phase`` as its clock enable, so that its flops
+update at the end of each ``clk`` cycle in which ``ctl_phase`` is high, and
+time its paths to and from the block as two-cycle paths of ``clk`` (setup 2,
+hold 1). While both resets are asserted, ``clk_ctl`` passes every ``clk``
+edge and ``ctl_phase`` stays high. Division starts when the first reset is
+released, and a reset of one domain alone keeps the phase. Copies released at
+different times can run on opposite phases, so each master must use its own
+copy's ``ctl_phase``.
+
+The clock report of the hand-off gives the tree below. Arrivals count from the
+``clk`` pin and include the 5% OCV derate. Mean and skew take the midpoint of
+the early and late arrival at each pin.
+
+.. list-table:: Clock tree (run 11)
+   :header-rows: 1
+   :widths: 14 10 10 18 16 16 16
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Insertion (ps)
+     - Earliest (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - ``clk``
+     - SS
+     - 8,831
+     - 253.5
+     - 157.7
+     - 208.0
+     - 62.0
+   * - ``clk``
+     - FF
+     - 8,831
+     - 160.9
+     - 95.1
+     - 126.6
+     - 46.1
+   * - ``clk_ctl``
+     - SS
+     - 195
+     - 232.9
+     - 192.4
+     - 213.2
+     - 4.6
+   * - ``clk_ctl``
+     - FF
+     - 195
+     - 144.5
+     - 120.7
+     - 132.7
+     - 3.0
+
+The limits are 350 ps of insertion on ``clk``, 420 ps on ``clk_ctl`` and 80 ps
+of skew, also over both clocks together (62.0 ps at SS and 46.1 ps at FF).
+
+.. list-table:: Clock arrival at the port registers (run 11)
+   :header-rows: 1
+   :widths: 26 12 10 13 13 13 13
+
+   * - Interface
+     - Clock
+     - Registers
+     - Mean SS (ps)
+     - Range SS (ps)
+     - Mean FF (ps)
+     - Range FF (ps)
+   * - register intake
+     - ``clk``
+     - 50
+     - 200.1
+     - 17.6
+     - 121.6
+     - 13.3
+   * - replay
+     - ``clk``
+     - 52
+     - 201.9
+     - 9.4
+     - 125.6
+     - 2.3
+   * - memory client
+     - ``clk``
+     - 590
+     - 211.1
+     - 19.9
+     - 127.8
+     - 11.9
+   * - drain pairs
+     - ``clk``
+     - 24
+     - 204.1
+     - 1.7
+     - 119.1
+     - 0.7
+   * - AXI4-Lite
+     - ``clk_ctl``
+     - 104
+     - 213.5
+     - 2.2
+     - 132.6
+     - 2.6
+   * - intake, replay and memory together
+     - ``clk``
+     - 692
+     - 209.6
+     - 22.7
+     - 127.2
+     - 13.7
+
+Balance the clock of the command processor's and the memory client's
+registers on these ports to 209.6 ps after the block's ``clk`` pin at SS and
+127.2 ps at FF, the mean arrival at the block's intake, replay and memory port
+registers, so that the budgets below hold on both sides. Time the drain stages
+and the AXI4-Lite master in the same way against their own rows, and take any
+skew between their flops and the block out of the outside budget.
+
+
+Port budgets
+------------
+
+Every functional port is registered beside its pin, and no path crosses the
+block. Each budget counts from the mean clock arrival at the block's
+registers.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 28 22 12 20 18
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside, input and output delay (ps)
+     - Inside the block (ps)
+   * - register intake, replay
+     - ``reg_in_*``, ``replay_*``
+     - ``clk``
+     - 380
+     - 535
+   * - memory client
+     - ``mem_*``
+     - ``clk``
+     - 470
+     - 445
+   * - drain pairs
+     - ``drain_req``, ``drain_ack``
+     - ``clk``
+     - 510
+     - 405
+   * - AXI4-Lite
+     - ``axi_*``
+     - ``clk_ctl``
+     - 850
+     - 1,008
+   * - phase, resets and scan, in ``func``
+     - ``ctl_phase``, ``rst_n``, ``ctl_rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - ``clk``
+     - 471.5 (50%)
+     - 443.5
+   * - every port, in ``shift``
+     - all
+     - both at 10 ns
+     - 4,000 (40%)
+     - 5,972
+
+The inside figure is the period less the outside figure and the 28 ps of setup
+uncertainty. Minimum input and output delays are 0 with 8 ps of hold
+uncertainty. Each input is driven by a ``BUFx2_ASAP7_75t_L`` and each output
+is loaded with 4 fF. The wire from ``rst_n`` and ``ctl_rst_n`` to the first
+synchronizer flop is bounded to one period (943 ps, 10 ns in ``shift``) and
+has no hold check.
+
+The hand-off SDC gives each budget as a plain number with ``-reference_pin``
+on the clock pin of one register of the routed tree, the register nearest the
+mean arrival of its clock. For ``clk`` this is
+``u_owner.gen_entry[232].value_q[0]$_DFF_P_/CLK`` (208.1 ps at SS, 126.7 ps at
+FF) and for ``clk_ctl`` ``u_axi.request_map_word_q[1]$_DFFE_PP_/CLK`` (213.2
+and 132.7 ps), all from run 11. The ``clk`` reference lies within 1.5 ps of
+the balancing figure above. The file sets propagated clocks, and you must read
+it with the hand-off netlist and its SPEF, because the reference pins are
+inside the block.
+
+
+Neighbouring logic
+------------------
+
+The logic around each copy must meet these rules of the interface
+specification:
+
+* The memory client returns reads in request order, one 256-bit return for
+  each request.
+* A drained stage accepts replayed writes while its request is high. It
+  raises its acknowledge from a flop fed by its request, only while the
+  request is high, and lowers it after the request falls.
+* The memory client, the replay receiver and the drain stages accept a valid
+  or a request that falls without a handshake while ``rst_n`` is asserted.
+* The AXI4-Lite master is reset together with ``ctl_rst_n``, because a
+  transaction in progress at the reset is lost.
 
 
 Resets
 ------
 
 ``rst_n`` resets the main domain and ``ctl_rst_n`` the control domain. Both
-are asynchronous, active low, and synchronized inside on ``clk``, and all
-resets in the block act synchronously. ``clk`` must therefore run while either
-reset is asserted. Hold each reset low for at least 4 ``clk`` cycles. The
-synchronizer can shorten a pulse by one cycle, and the remaining three cycles
-still give the control domain a ``clk_ctl`` edge in reset when ``ctl_rst_n``
-is asserted alone.
+are asynchronous and active low at the pins. Each is synchronized on ``clk``
+by two flops in ``u_clocks`` and then applied synchronously, because the scan
+flops have no reset pin. ``clk`` must therefore run while either reset is
+asserted. Hold each reset low for at least 4 ``clk`` cycles. The main domain is
+in reset from the sixth rising edge of ``clk`` after ``rst_n`` falls at the
+latest, and the control domain from the eighth after ``ctl_rst_n`` falls. The
+readies of a port enter reset one cycle of the port's clock before the logic
+behind them and leave it one cycle after, so no transfer is taken into logic
+in reset.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Reset
+     - Effect
+     - Kept
+   * - ``rst_n`` alone
+     - Stops a save or restore at once, drops ``drain_req`` and every valid
+       output (``mem_wr_valid``, ``mem_rd_valid``, ``replay_valid``), holds
+       ``reg_in_ready`` and ``mem_rsp_ready`` low, resets STATUS,
+       SAVE_LENGTH and UNSHADOWED, and sets ERROR.ABORT if the block was not
+       idle. After release the block clears its dirty bitmap (64 cycles,
+       state INIT).
+     - Control registers, page map, AXI4-Lite traffic, ``clk_ctl`` phase,
+       and the count of read returns still owed, which are accepted and
+       discarded after the reset before a new request is issued.
+   * - ``ctl_rst_n`` alone
+     - Resets CTRL, ERROR, BASE_LO, BASE_HI, RESTORE_LENGTH and INJECT and
+       holds the AXI4-Lite readies low. A transaction in progress is lost.
+     - A save or restore in progress, which finishes with the base and length
+       it latched, and the ``clk_ctl`` phase.
+   * - both together
+     - All of the above. ``clk_ctl`` passes every ``clk`` edge and
+       ``ctl_phase`` stays high. The count of owed reads is cleared, and
+       after release the block clears the page map (every entry invalid) as
+       well as the bitmap. Division starts at the first release.
+     - The contents of the state banks, which no dirty bit or map entry then
+       refers to.
 
 At power-up, assert both resets with ``clk`` running and release them in
-either order. After ``rst_n`` is released the block clears its dirty bitmap
-(64 row writes), because the macro keeps its contents through reset.
-``reg_in_ready`` stays low during that time and commands are rejected until
-STATUS shows IDLE. Software must wait for IDLE before its first command.
+either order. ``reg_in_ready`` stays low during the initialization, and
+commands are rejected until STATUS shows IDLE, so software must wait for IDLE
+before its first command.
 
-While a domain is in reset, the readies of its ports are low and the block
-accepts no transfer. ``rst_n`` also drops ``mem_wr_valid``, ``mem_rd_valid``,
-``replay_valid`` and all ``drain_req`` bits at once, whether or not a transfer
-took place. The memory client, the replay receiver and the drain stages must
-accept a valid or a request that falls without a handshake while the block is
-in reset. An AXI4-Lite transaction in progress when ``ctl_rst_n`` is asserted
-is lost, and the AXI4-Lite master must therefore be reset together with
-``ctl_rst_n``. A reset of one domain leaves the other running. What each reset
-does alone, and to which registers, is given in the interface specification.
+Reads owed when ``rst_n`` alone is asserted must be delivered as usual and
+not dropped or flushed. When both resets are asserted together the block
+forgets the reads it is owed, so the memory client must be reset at the same
+time or have delivered every return to that copy first.
 
 
-Memory client
--------------
+Scan
+----
 
-The memory client must meet these obligations:
+The block has full scan in 16 chains, stitched by location after global
+placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the 16
+chains hold all 9,005 flops. ``scan_en`` high selects shift and opens every
+clock gate, the divider's included, so ``clk_ctl`` then runs at the ``clk``
+rate. Shift at 10 ns (100 MHz) with the 40% port budget given above.
+``scan_en`` must be held low in functional operation.
 
-* Read returns come back in request order, one 256-bit return for each
-  request.
-* Reads still owed when ``rst_n`` alone is asserted are delivered as usual.
-  The block accepts them after the reset and discards them before it issues a
-  new request, and they must not be dropped or flushed.
-* When both resets are asserted together the block forgets the reads it is
-  owed. The memory client must then be reset at the same time, or have
-  delivered all returns to that copy first.
-* ``mem_wr_valid`` and ``mem_rd_valid`` may fall without a handshake while
-  the block is in reset.
+The ASAP7 scan flops (SDFH) have a QN output only, so a bit inverts at every
+flop, and the router also put single inverters inside some chains. The
+polarity of a bit therefore does not follow from a flop's position alone.
+``gctx_scan_chains.txt`` lists every chain's flops in shift order, each with
+the number of inversions from ``scan_in`` to its SI pin, and each chain's
+inversions from ``scan_in`` to ``scan_out``. A tester must take the polarity
+of every bit from that file.
 
-A save sends one beat a cycle while ``mem_wr_ready`` is high, 544 beats for a
-full context. A stall is absorbed by the 128-entry staging buffer and then
-stops the save until ``mem_wr_ready`` returns. A full restore reads 544 beats
-while it replays 4,096 registers, about one beat every 7.5 cycles, with up to
-128 reads outstanding.
+.. list-table:: Scan chains (run 11)
+   :header-rows: 1
+   :widths: 7 8 42 43
 
+   * - Chain
+     - Flops
+     - First flop, at ``scan_in``
+     - Last flop, at ``scan_out``
+   * - 0
+     - 562
+     - ``u_clocks.u_ctl_sync.first_q$_DFF_P_``
+     - ``u_axi.w_ready_q$_DFF_P_``
+   * - 1
+     - 563
+     - ``gen_slice[0].u_slice.entry_q[7]$_DFF_P_``
+     - ``gen_slice[1].u_slice.entry_q[7]$_DFF_P_``
+   * - 2
+     - 563
+     - ``u_mem.owed_q[0]$_DFF_P_``
+     - ``gen_slice[2].u_slice.entry_q[7]$_DFF_P_``
+   * - 3
+     - 563
+     - ``gen_slice[3].u_slice.word_q[33]$_DFF_P_``
+     - ``gen_slice[3].u_slice.entry_q[7]$_DFF_P_``
+   * - 4
+     - 563
+     - ``u_owner.gen_entry[141].value_q[5]$_DFF_P_``
+     - ``u_owner.gen_entry[149].value_q[7]$_DFF_P_``
+   * - 5
+     - 562
+     - ``u_owner.gen_entry[125].value_q[7]$_DFF_P_``
+     - ``u_owner.gen_entry[113].value_q[7]$_DFF_P_``
+   * - 6
+     - 563
+     - ``u_owner.gen_entry[93].value_q[1]$_DFF_P_``
+     - ``u_owner.gen_entry[201].value_q[2]$_DFF_P_``
+   * - 7
+     - 563
+     - ``u_owner.gen_entry[213].value_q[1]$_DFF_P_``
+     - ``u_owner.gen_entry[237].value_q[2]$_DFF_P_``
+   * - 8
+     - 563
+     - ``u_owner.gen_entry[245].value_q[1]$_DFF_P_``
+     - ``u_owner.gen_entry[245].value_q[4]$_DFF_P_``
+   * - 9
+     - 563
+     - ``u_owner.gen_entry[45].value_q[11]$_DFF_P_``
+     - ``u_owner.gen_entry[45].value_q[4]$_DFF_P_``
+   * - 10
+     - 562
+     - ``u_owner.gen_entry[61].value_q[10]$_DFF_P_``
+     - ``u_owner.gen_entry[69].value_q[10]$_DFF_P_``
+   * - 11
+     - 563
+     - ``u_owner.gen_entry[5].value_q[7]$_DFF_P_``
+     - ``u_owner.gen_entry[29].value_q[10]$_DFF_P_``
+   * - 12
+     - 563
+     - ``u_owner.gen_entry[29].value_q[2]$_DFF_P_``
+     - ``u_owner.gen_entry[29].value_q[8]$_DFF_P_``
+   * - 13
+     - 563
+     - ``u_compactor.control_4_q[59]$_DFF_P_``
+     - ``gen_slice[11].u_slice.entry_q[7]$_DFF_P_``
+   * - 14
+     - 563
+     - ``gen_slice[10].u_slice.entry_q[7]$_DFF_P_``
+     - ``gen_slice[9].u_slice.entry_q[7]$_DFF_P_``
+   * - 15
+     - 563
+     - ``gen_slice[8].u_slice.entry_q[7]$_DFF_P_``
+     - ``gen_slice[8].u_slice.word_q[5]$_DFF_P_``
 
-Drain stages
-------------
-
-The block drains the twelve downstream stages in pipeline order and keeps the
-requests high until the last replay transfer of the restore is accepted or
-software releases them. The replay of a restore passes through the drained
-stages, and each stage must accept replayed writes while its request is high.
-A stage must raise its acknowledge only while its request is high and lower it
-after the request falls. The block waits for all acknowledges to be low before
-it starts the next drain.
-
-
-Power and IR drop
------------------
-
-Each copy draws a planned 126 mW at the slow corner (63 mW of macros by the
-specification's figures and about as much again in cells), and the four copies
-together about 504 mW. The workload run replaces the cells' figure.
-
-The IR-drop limit is split between the levels, since their drops add. The
-block's share is 3% per rail at the slow corner (18.9 mV of 0.63 V on VDD and
-on VSS), counted from its M9 straps with all straps fed. The drop of the chip
-grid up to those straps comes on top. The chip must therefore fit its own grid
-into its total limit less the block's 3%.
+The chains are handed over as the stitched SI, QN and SE connections of the
+netlist ``gctx.v`` and as ``gctx_scan_chains.txt``, which is traced from that
+netlist. The hand-off holds no DEF scan section and no test protocol file.
 
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database and writes them to
-build/handoff/. None of them is kept in the repository.
+All views come from the routed layout of the same run.
 
-=================================================  ==============================
-View                                               File
-=================================================  ==============================
-layout                                             ``gctx.gds``
-abstract                                           ``gctx.lef``
-timing model, slow corner (SS, 0.63 V, 100 C)      ``gctx_slow.lib``
-timing model, fast corner                          ``gctx_fast.lib``
-netlist                                            ``gctx.v``
-extracted parasitics, slow and fast corners        ``gctx_slow.spef``,
-                                                   ``gctx_fast.spef``
-constraints, functional and scan shift modes       ``gctx_func.sdc``,
-                                                   ``gctx_shift.sdc``
-constraints the timing models were written from    ``gctx_views.sdc``
-clock figures (insertion, skew, arrival spread     ``gctx_clock.rpt``
-per macro group, hold-buffer share)
-=================================================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 19 29 15 9 28
 
-Each timing model is written in a session that loads its own corner alone,
-from a copy of the functional constraints without the driving cell, which
-would otherwise count the clock port's driver into every arc.
+   * - File
+     - Contents
+     - Corner
+     - Run
+     - Caveats
+   * - ``gctx.lef``
+     - abstract with the outline, signal and supply pins, and obstructions on
+       M1 to M9
+     - none
+     - run 11
+     - ``SYMMETRY X Y``
+   * - ``gctx.v``
+     - netlist with the scan chains, without fill and tap cells
+     - none
+     - run 11
+     - none
+   * - ``gctx_slow.lib``
+     - timing model
+     - SS, 0.63 V, 100 C
+     - run 11
+     - no OCV derate, minimum period 928.2 ps on ``clk``
+   * - ``gctx_fast.lib``
+     - timing model
+     - FF, 0.77 V, 0 C
+     - run 11
+     - no OCV derate, minimum period 570.6 ps on ``clk``
+   * - ``gctx_slow.spef``, ``gctx_fast.spef``
+     - parasitics of the 37,847 routed nets
+     - SS, FF
+     - run 11
+     - one set of RC rules for both
+   * - ``gctx_func.sdc``, ``gctx_shift.sdc``
+     - constraints of the ``func`` and ``shift`` modes
+     - SS, FF
+     - run 11
+     - ``shift`` leaves endpoints untimed in plain OpenSTA 3.1.0
+   * - ``gctx_views.sdc``
+     - the ``func`` constraints without driving cells, from which the timing
+       models were written
+     - SS, FF
+     - run 11
+     - none
+   * - ``gctx_clock.rpt``
+     - clock figures given under Clocks
+     - SS, FF
+     - run 11
+     - none
+   * - ``gctx_scan_chains.txt``
+     - every scan chain's flops in shift order, with their inversions
+     - none
+     - run 11
+     - none
+   * - ``gctx.gds``
+     - layout, database unit 0.25 nm
+     - none
+     - run 11
+     - SRAM macros are empty cells
 
-The SRAM macros have typical timing views only, and the block times them with
-a 10% derate at every corner. Timing figures of paths through a macro, in the
-block and in its timing models, are therefore estimates.
+The timing models are written one corner a session, so that each session
+loads the libraries of its own corner alone, from the routed layout with its
+own extraction. They carry no OCV derate, and you apply your own 5% at the
+top. For example, the late arc from ``clk`` to ``mem_wr_data[54]`` in
+``gctx_slow.lib`` is 435.5 ps at its smallest load and slew, while the
+hand-off netlist and SPEF give 437.2 ps without a derate and 459.0 ps with
+5%. Every arc is given twice, with the early times in the group that carries
+``sdf_cond : "1'b1"``, so a timer that reads both as parallel arcs takes the
+later for setup and the earlier for hold. The driving cell is left out of the
+constraints that the models were written from, because it would otherwise
+count the clock port's driver into every arc.
+
+The SRAM macros (``fakeram7_256x34``, ``fakeram7_64x256``, ``fakeram7_64x28``,
+``fakeregfile_64x64``) have typical-only timing and power views, which the
+block times with a 10% derate at every corner. Every figure that rests on
+them is an estimate and must be carried as one at the top, among them the
+internal slack below, the power and the IR drop. The port arcs of the timing
+models start and end at port registers and pass through no macro.
+
+.. list-table:: Block slack (run 11), estimates
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Sign-off command
+     - Hand-off netlist, SPEF and SDC
+   * - ``func`` setup at SS
+     - +23.1 ps
+     - +15.2 ps
+   * - ``func`` hold at FF
+     - +9.9 ps
+     - +10.2 ps
+   * - ``shift`` setup at SS
+     - +5,618.6 ps
+     - +5,597.1 ps
+   * - ``shift`` hold at FF
+     - +9.9 ps
+     - +10.2 ps
+
+ASAP7 has one set of RC rules, so the two SPEF files come from the same
+extraction. They hold the same total capacitance on every net and differ only
+in the order and last digit of a few coupling entries, and the corners differ
+through the cell libraries alone.
+
+The hand-off SDC of each mode reads in the layout tool at both corners,
+with the hand-off netlist and SPEF, without a warning or an unmatched object.
+It notes only that the unread inputs ``axi_araddr[1:0]`` and
+``axi_awaddr[1:0]`` drive nothing. In plain OpenSTA 3.1.0, ``gctx_func.sdc``
+gives the same result (+15.4 ps setup and +25.2 ps hold at SS), but
+``gctx_shift.sdc`` does not, because OpenSTA passes no clock edge through a
+clock gate whose SE is held at 1. The flops behind the clock gates then launch
+and capture nothing, and 14,259 endpoints are left untimed at SS. ``clk_ctl``,
+generated at the divider's output, also loses its source latency, which shows
+a false hold violation of -106.6 ps from ``clk_ctl`` to ``clk``. Do not take
+``shift`` figures from plain OpenSTA with this file.
+
+The GDS holds the standard cells from the kit and the routing. The 20 SRAM
+macros are empty cells of their own names (black boxes), so replace them with
+the macros' layouts at the top or treat them as black boxes in DRC and LVS.
+
+
+Known limits
+------------
+
+* DRC in a sign-off run samples 65 of the die's 325 windows, as the
+  sign-off command does for a die of this size. Runs with four other seeds
+  brought the count to 158 of 325 windows, all clean. The SRAM
+  macros are black boxes in DRC and LVS.
+* The SRAM macros have typical timing and power views only, so slack, power
+  and drop through them are estimates, and the power counts them about
+  twice.
+* The clock tree is the tree builder's own from the north-centre pin, with one
+  buffer per bank pair for both bank clock pins. The slice flops hang on the
+  builder's leaves, not on that buffer, so the plan's single leaf per tile is
+  not built.
+* The slice registers of every tile are placed alike, but flat synthesis
+  gives the slices different gates, which are only held inside the tile.
+* The frozen RTL has one change. The intake's skid register, which could no
+  longer load, was removed.
+* Overlapping shadow ranges of two pages are forbidden to software but not
+  checked by the block.
+* One mutant of 30 survives, a longer page map request in the main sequencer.
+  It changes no output, and is equivalent to the design.
