@@ -8,7 +8,9 @@ finding below was shown with a failing case. Rows L cover limits, errors and
 mode changes, rows B the budgets and rows O ordinary operation. A second
 review covered the restore, reset and page map rules of the interface
 specification (rows R1 to R4). Rows R5 to R8 were found while the
-specification, the protocol models and the testbench were written.
+specification, the protocol models and the testbench were written. Rows C1
+to C7 were found by reading the signed-off block as chip integration would
+take it.
 
 Every run named below is in the testbench and passes. The beat-latency
 assertion is armed for each save until its first stalled write cycle, as
@@ -201,3 +203,61 @@ the plan explains.
        and the judge and its error run through ``rst_n`` alone.
      - drain model (``make model``), ``test=drain_errors``,
        ``test=main_reset``
+   * - C1
+     - The die was 240.84 x 122.58 um, 1.965 to 1, while integration reads
+       the block's boundary from the LEF and needs it twice as wide as tall.
+     - medium
+     - The west and east margins are 4.32 um, so the die is 245.16 x 122.58
+       um with the frozen core, and every pin keeps its recorded place along
+       its edge.
+     - floorplan check and its bad outline case in continuous integration,
+       sign-off goal on the die area (run 11)
+   * - C2
+     - The plan, README and integration notes still gave 49,000 planned
+       cells, the planned outline of 246.24 x 123.12 um and a planned
+       insertion of 250 ps.
+     - low
+     - The plan gives the corrected size of 27,000 cells from run 01 and the
+       frozen outline once, and the measured clock figures stand in the
+       README's table.
+     - sign-off size against the ceiling of 54,000 (run 11)
+   * - C3
+     - The intake's skid register could no longer load, so its cells served
+       no function.
+     - low
+     - Removed, with the coverage report as the reason, and an assertion
+       checks that a taken write finds the head empty or leaving.
+     - equivalence check, all bench runs, sign-off coverage and mutants
+       (run 11)
+   * - C4
+     - A mutant that starts the save one row lower, one cycle later,
+       survived, because the specification bounded no start latency. A
+       second survivor changes no output.
+     - medium
+     - The specification bounds the first write request at 26 cycles after
+       the save starts, the model gives the same figure and the testbench
+       checks every save. The second survivor is equivalent, as the run 09
+       record shows.
+     - ``test=commands`` and every save of every run, sign-off mutants
+       (29 of 30)
+   * - C5
+     - ``make bench`` built in Verilator, while the team simulates with the
+       four-state simulator.
+     - low
+     - ``make bench`` runs in the four-state simulator, and ``make
+       bench-verilator`` mirrors the sign-off bench build.
+     - both targets, 11 runs each
+   * - C6
+     - The run records gave verdicts without paths.
+     - low
+     - ``make worst-paths`` tabulates the five worst setup and hold
+       endpoints of each mode with their class, and ``make signoff`` runs it.
+     - run 11 record
+   * - C7
+     - The layout picture showed mostly the M8 and M9 straps, and the macros
+       and regions could not be made out.
+     - low
+     - The picture is drawn with the macros labelled by group, the cells by
+       placement and the pins by edge, without the grid, with a routed
+       picture beside it.
+     - ``runs/layout.png`` and ``runs/layout_routed.png`` (run 11)

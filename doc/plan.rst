@@ -504,7 +504,7 @@ the logic behind them, and each port register sits beside its pin.
 Clock tree
 ----------
 
-The clock enters at the north center (x = 118.26 um in the core). A trunk runs down the
+The clock enters near the north center (x = 116.3 um in the core). A trunk runs down the
 center line to the middle of the arrays and splits into four branches, to the
 west array, the east array, the control region and the staging region. Each
 array branch feeds one leaf in the channel of each tile, and the leaf drives
@@ -566,33 +566,30 @@ total                      126.0       200.0
 Over the 27,971 um2 core that is about 4.5 W/mm2. Signals use M1 to M7, and
 power uses M8 and M9 above the cell rails and the macros' M4 stripes.
 
-=====  ==========  =====================================  ========  ==============================
-Layer  Direction   Use                                    Width     Pitch
-=====  ==========  =====================================  ========  ==============================
-M9     vertical    VDD and VSS pairs, the block's pins    0.48 um   three pairs a tile (over each
-                                                                    bank and in the channel),
-                                                                    10.83 um in the center, one
-                                                                    pair in each side column
-M8     horizontal  VDD and VSS pairs joining the M9 mesh  0.48 um   20.52 um (76 rows)
-M5     vertical    straps over each macro, from its M4    narrow    under the M9 pairs over the
-                   stripes to M9                                    macro
-M1,M2  horizontal  cell rails                             0.018 um  0.54 um
-=====  ==========  =====================================  ========  ==============================
+=====  ==========  =======================================  =========  ==========================
+Layer  Direction   Use                                      Width      Pitch
+=====  ==========  =======================================  =========  ==========================
+M9     vertical    VDD and VSS pairs, the block's pins      1.6 um     10.8 um a pair, 22 pairs
+M8     horizontal  VDD and VSS pairs joining the M9 mesh    1.6 um     10.8 um a pair, 11 pairs
+M5     vertical    thin straps from the cell rails to M8    0.12 um    10.8 um, 5.4 um between
+                                                                       the bank arrays
+M5     vertical    straps over each macro, from its M4      0.216 um   2.16 um
+                   stripes to M8
+M1,M2  horizontal  cell rails                               0.018 um   0.54 um
+=====  ==========  =======================================  =========  ==========================
 
-There are 22 M9 pairs in all. The straps stay under 0.5 um wide, below the
-wide-metal spacing step. The cell rails reach M9 by via stacks where an M9
-strap crosses them. Since there are no rails over the macros, no stack lands
-where the read bus crosses the banks.
+The cell rails run parallel to M8, so a stack from a rail straight to M9
+would cross the M8 strap of the other net. Thin M5 straps pick the rails up
+and carry them to M8 instead, at twice the density between the bank arrays,
+where the compaction network draws the most current. Via stacks from M5 to
+M8 are at most four cut rows long, which keeps their M6 landings within the
+kit's width limit and leaves most M6 tracks under the M8 straps free for the
+read bus.
 
-The drop is estimated from the platform's RC figures. A single-cut stack from
-M1 to M9 is 98 ohm. The M9 straps meet the VDD rails at about 3,250 places
-where cells are placed. The 100 mA of the cells gives about 31 uA a stack and
-3.0 mV. The rails between stacks add about 1.0 mV. A hot spot at three times
-the average density, such as the compaction network, comes to about 12 mV.
-Each bank draws 4.8 mA through two M5 straps and each staging macro 9.5 mA
-through six, about 2.5 mV. These estimates leave about 7 mV of the 18.9 mV per
-rail. The first drop analysis replaces them, and where it finds more drop,
-sparse straps below M8 are added outside the read bus.
+The first estimate, from the platform's RC figures, left about 7 mV of the
+18.9 mV per rail for the hot spots. The sign-off command's static analysis
+of the routed layout replaces it, and its figure is given in the README's
+table of targets.
 
 
 Budgets

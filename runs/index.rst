@@ -99,3 +99,23 @@ the routing reserve. Area is standard-cell area.
      - 0
      - 5,909
      - `sign-off pass <07-signoff-pass.rst>`_
+   * - 09
+     - 7bbca35
+     - whole sign-off at the 2:1 die, all but the record passed
+     - +23.1
+     - 0
+     - +9.9
+     - 4 edges
+     - 0
+     - 5,998
+     - `2:1 die <09-two-to-one-die.rst>`_
+   * - 10
+     - f14d7f4
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +23.1
+     - 0
+     - +9.9
+     - 4 edges
+     - 0
+     - 5,998
+     - `2:1 die <09-two-to-one-die.rst>`_
