@@ -119,3 +119,13 @@ the routing reserve. Area is standard-cell area.
      - 0
      - 5,998
      - `2:1 die <09-two-to-one-die.rst>`_
+   * - 11
+     - cf996cc
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +23.1
+     - 0
+     - +9.9
+     - 4 edges
+     - 0
+     - 5,998
+     - `clean sign-off <11-clean-signoff.rst>`_
