@@ -129,3 +129,13 @@ the routing reserve. Area is standard-cell area.
      - 0
      - 5,998
      - `clean sign-off <11-clean-signoff.rst>`_
+   * - 12
+     - 6c26976
+     - ``make release`` from a clean checkout, SIGNOFF PASS under the release bars
+     - +23.1
+     - 0
+     - +9.9
+     - 4 edges
+     - 0 in 158 windows
+     - 5,998
+     - `release 1.0 <12-release.rst>`_
