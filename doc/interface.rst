@@ -10,6 +10,14 @@ shadow and replays every register downstream. This document gives what is
 seen at the ports and registers, fully enough to verify the block from it.
 The Garcinia-CTX plan gives the internal structure.
 
+This document describes release 1.1. Release 1.1 adds the drain skip mask
+(`DRAIN_SKIP`), with which you name the downstream stages that a drain
+passes over, for example stages that are power-gated and whose acknowledge
+is clamped. Release 1.0 lacks that register, answers an access to 0x02C
+with SLVERR and drains every stage. Every other rule is the same in both
+releases, and with `DRAIN_SKIP` at 0 release 1.1 behaves exactly as release
+1.0. Text that applies to release 1.1 only is marked "(release 1.1)".
+
 All ports are synchronous to `clk` except the AXI4-Lite ports, which are
 synchronous to the control clock `clk_ctl` (every second rising edge of
 `clk`, see `Clocks`_). A transfer on a valid/ready port takes place at a
@@ -221,10 +229,11 @@ beats. A parity error found during the save also sets `ERROR.PARITY`. A save
 leaves the shadow and the dirty bitmap unchanged, and the drain requests
 stay high after it.
 
-A save starts at the rising edge at which `drain_ack[11]` counts (see
-`Drain sequence`_) or, when the requests are already held, at the rising
-edge that takes the last of the address and data transfers of the `CTRL`
-write. If a save that writes at least one beat starts at rising edge n,
+A save starts at the rising edge at which the acknowledge of the last stage
+that the command does not skip counts (`drain_ack[11]` when no stage is
+skipped, see `Drain sequence`_) or, when the requests are already held or
+the command skips every stage, at the rising edge that takes the last of
+the address and data transfers of the `CTRL` write. If a save that writes at least one beat starts at rising edge n,
 `mem_wr_valid` is high from rising edge n+26 at the latest. The bound
 includes intake writes that are still on their way to the shadow and a
 first beat that takes words from four groups. It does not apply while a
@@ -280,16 +289,33 @@ Drain sequence
 --------------
 
 Stage i is drained by raising `drain_req[i]` and waiting for `drain_ack[i]`.
-Stages are drained in order, 0 to 11.
+Stages are drained in order, 0 to 11. A stage that the command skips
+(release 1.1) is passed over: its request stays low and its acknowledge is
+not waited for. The command's mask is the value of `DRAIN_SKIP` when the
+command is taken, and is 0 in release 1.0.
 
-1. Before it raises `drain_req[0]`, the block waits until every `drain_ack`
+1. Before it raises the request of the first stage that is not skipped,
+   the block waits until the acknowledge of every stage that is not skipped
    is low. If one is still high after 1,024 cycles, the command ends with
    `ERROR.DRAIN_TIMEOUT` and no save or restore runs.
 2. An acknowledge counts only if it rises while its request is high. If
    `drain_ack[i]` is first sampled high, with `drain_req[i]` high, at rising
-   edge n, `drain_req[i+1]` is high from rising edge n+2 on.
-3. After `drain_ack[11]` counts, the stages are drained and the requests
+   edge n, the request of the next stage after i that is not skipped is
+   high from rising edge n+2 on, whatever stages are skipped between them.
+3. After the acknowledge of the last stage that is not skipped counts, the
+   stages are drained and the requests of the stages that are not skipped
    are held high (`STATUS.HELD`).
+
+A command that finds `DRAIN_SKIP` at 0xFFF (release 1.1) goes from idle
+straight to its save or restore, as it does when the requests are already
+held. The drain then counts as held, with every request low and
+`STATUS.HELD` set.
+
+The held requests keep the mask of the command that drained them
+(release 1.1). A SAVE or RESTORE that finds the requests held under a mask
+other than the one that `DRAIN_SKIP` holds when the command is written sets
+`ERROR.COMMAND` and has no other effect. Write `CTRL.RELEASE` first, and
+then the command, which drains again under the new mask.
 
 An acknowledge that rises while its request is low, or falls while its
 request is high, sets `ERROR.DRAIN_PROTOCOL`, at any time, also while
@@ -303,6 +329,26 @@ has fallen. An acknowledge
 that was already high when its request rose does not count: the block
 waits for it to fall and rise again, and you can end the wait with
 `CTRL.RELEASE`.
+
+In release 1.1 the acknowledge of a skipped stage is not judged while its
+request is low. The block reads two copies of the mask for this:
+
+- the register copy, `DRAIN_SKIP` as written, which `ctl_rst_n` resets
+  to 0, and
+- the command copy, taken with the command, which is in force from the
+  rising edge after the one that takes the command until the requests
+  fall. `rst_n` ends it, because it drops the requests, and `ctl_rst_n`
+  leaves it as it is.
+
+An acknowledge edge sampled at rising edge n is not judged when the request
+that it is judged against is low and either copy, as it stands in the cycle
+after edge n, skips the stage. Every other acknowledge edge is judged as
+above. So a stage that you gate while the block is idle can toggle its
+acknowledge once its bit is set in `DRAIN_SKIP`. Through `ctl_rst_n` alone
+during a command that skips it, the command copy keeps it unjudged until
+the requests fall, and through `rst_n` alone the register copy does. After
+a `ctl_rst_n` that has cleared `DRAIN_SKIP`, write the mask again before
+the requests of the running command fall.
 
 The requests fall together, and `STATUS.HELD` clears, after the last replay
 transfer of a restore, on `CTRL.RELEASE`, at the end of a restore with
@@ -368,6 +414,11 @@ value.
      - RW
      - bit 0 PARITY: store the first parity bit of every shadowed write
        inverted.
+   * - 0x02C
+     - DRAIN_SKIP
+     - RW
+     - (release 1.1) [11:0] bit i: a drain skips stage i. Taken with
+       `BASE` and `RESTORE_LENGTH` when a command is taken.
    * - 0x800 + 4p
      - MAP[p]
      - RW
@@ -376,8 +427,8 @@ value.
 
 Fields not listed read 0 and ignore writes. A write to a read-only
 register is answered OKAY and has no effect. `CTRL`, `ERROR`, `BASE_LO`,
-`BASE_HI`, `RESTORE_LENGTH` and `INJECT` are control registers, reset to 0
-by `ctl_rst_n`. `STATUS`, `SAVE_LENGTH` and `UNSHADOWED` show main-domain
+`BASE_HI`, `RESTORE_LENGTH`, `INJECT` and `DRAIN_SKIP` are control
+registers, reset to 0 by `ctl_rst_n`. `STATUS`, `SAVE_LENGTH` and `UNSHADOWED` show main-domain
 state and are reset to 0 by `rst_n`. The page
 map is not a register file with a reset: it is cleared (every entry
 invalid) by the initialization that follows a reset in which both resets
@@ -386,12 +437,16 @@ is.
 
 A command written to `CTRL` is taken by the main domain before the write
 response is given, so a `STATUS` read issued after the response sees it.
-The block latches `BASE` and `RESTORE_LENGTH` when it takes a command.
+The block latches `BASE`, `RESTORE_LENGTH` and `DRAIN_SKIP` when it takes
+a SAVE or RESTORE, so a write to them during a drain, a save or a restore
+takes effect at the next command.
 A `CTRL` write with no command bit set does nothing. `ERROR.COMMAND` is
 set, the write is answered OKAY, and it has no other effect, when:
 
 - more than one command bit is set,
 - SAVE, RESTORE or CLEAR is written while the block is not idle,
+- SAVE or RESTORE is written while the requests are held under another
+  mask than `DRAIN_SKIP` holds (release 1.1),
 - RELEASE is written during a save, a restore or a clear,
 - any command is written while the main domain is in reset or
   initialization.
@@ -503,3 +558,24 @@ Requests that meet
        in reset is not recorded.
    * - Read returns after `rst_n`
      - Returns owed from before the reset are discarded.
+   * - `DRAIN_SKIP` write and a drain, save or restore (release 1.1)
+     - The running command keeps the mask it was taken with. The new mask
+       applies from the next command.
+   * - `DRAIN_SKIP` write while the requests are held (release 1.1)
+     - The requests stay held. A SAVE or RESTORE under the new mask is
+       rejected with `ERROR.COMMAND` until `CTRL.RELEASE` drops them.
+   * - SAVE or RESTORE and requests held under another mask (release 1.1)
+     - Rejected with `ERROR.COMMAND`. The requests stay held and nothing
+       else changes.
+   * - Command and `DRAIN_SKIP` at 0xFFF (release 1.1)
+     - The command goes straight to its save or restore, and the drain
+       counts as held with every request low.
+   * - Acknowledge of a skipped stage and its low request (release 1.1)
+     - Not judged, while either copy of the mask skips the stage. No
+       `ERROR.DRAIN_PROTOCOL`.
+   * - `ctl_rst_n` during a command that skips stages (release 1.1)
+     - `DRAIN_SKIP` reads 0. The command finishes with its own mask, and
+       its skipped stages stay unjudged until its requests fall.
+   * - `rst_n` during a command that skips stages (release 1.1)
+     - The requests fall and the command copy ends. The stages that
+       `DRAIN_SKIP` names stay unjudged.
