@@ -1,0 +1,38 @@
+# Tool commands of the release 1.1 ECO
+
+# synthesis of the patched RTL with the frozen design's script: the output folder, the RTL files
+define run_eco_synthesis
+	@echo "synth: $(SYNTH_TOOL), $(words $(2)) patched RTL files, log $(1).log"
+	@rm -rf $(1)
+	@SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(FUNC_SDC) $(2) > $(1).log 2>&1 \
+	    || { tail -20 $(1).log; exit 1; }
+	@grep -h '^cells\|^area\|^worst slack' $(1).log | sed 's/^/synth: /'
+endef
+
+# one ECO stage on a routed database: the script, the start database, the output folder
+# ECO_PATCH names the patch that the functional stage reads, ECO_RECORD the record that it writes.
+define run_eco_stage
+	@echo "$(basename $(notdir $(1))): $(PNR_TOOL), log $(3)/$(basename $(notdir $(1))).log"
+	@mkdir -p $(3)
+	@FLOW_OUT=$(3) FLOW_DB=$(2) FLOW_SDC=$(FUNC_SDC) FLOW_CLOCKED=1 ECO_PATCH=$(SKIP_BUILD)/patch.tcl \
+	    ECO_RECORD=$(SKIP_BUILD)/patch_cells.txt \
+	    $(PNR_TOOL) -exit $(1) > $(3)/$(basename $(notdir $(1))).log 2>&1 \
+	    || { grep -h 'ERROR\|Error' $(3)/$(basename $(notdir $(1))).log | tail -20; exit 1; }
+	@grep -h '^\(eco patch\|eco\|finish\): ' $(3)/$(basename $(notdir $(1))).log | grep -v 'stitched\|clock leaf' || true
+endef
+
+# equivalence of a netlist with RTL, scan held off: the netlist, the RTL files, the synthesis
+# stages that guide the check, the work folder
+define run_eco_equivalence
+	@echo "eqcheck: $(EQUIV_TOOL), $(1) against the patched RTL, log $(4).log"
+	@rm -rf $(4) && mkdir -p $(4)/in
+	@$(SYNTH_TOOL) ref --top gctx $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    --threads $(TOOL_THREADS) -o $(4)/in/ref.v --findings $(4)/in/findings.txt $(2) \
+	    > $(4)_ref.log 2>&1 || { tail -20 $(4)_ref.log; exit 1; }
+	@cp -r $(3) $(4)/in/stages
+	@python3 tools/eqcheck_job.py --netlist $(1) --out $(4) --findings $(4)/in/findings.txt \
+	    --threads $(TOOL_THREADS) $(EQUIV_LIBS)
+	@status=0; cd $(4) && $(EQUIV_TOOL) --config job.yaml > $(4).log 2>&1 \
+	    || status=$$?; tail -5 $(4).log | sed 's/^/eqcheck: /'; \
+	    if [ $$status -ne 0 ]; then echo "eqcheck: failed with exit $$status"; exit 1; fi
+endef
