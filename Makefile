@@ -171,6 +171,9 @@ worst-paths-bad:
 # clock tree, routing, finishing and hand-off views
 include flow/backend.mk
 
+# release 1.1, drain skip mask
+include eco/skip.mk
+
 # sign-off command, by group
 SIGNOFF_CONFIG := signoff/gctx.toml
 SIGNOFF_JOBS := 8
@@ -189,7 +192,7 @@ signoff-early: $(FLOW_BUILD)/placed.odb
 
 # continuous integration: the test command that the README names
 ci: test-model signoff-function ci-flow eqcheck check-floorplan-bad signoff-early check-figures own-checks-bad clock-report-bad worst-paths-bad \
-    handoff-sdc-written-bad
+    handoff-sdc-written-bad skip-ci
 	@echo "ci: passed"
 
 # static IR drop of the placed design
