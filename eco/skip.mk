@@ -22,12 +22,12 @@ ifneq ($(FLOW_BUILD),$(SKIP_BUILD))
 skip-sources: $(SKIP_SOURCES)/applied
 
 $(SKIP_BUILD)/sources.stamp: FORCE
-	$(call stamp,$(wildcard $(SKIP_PATCHES)) $(shell git ls-files rtl tb model murphi tests))
+	$(call stamp,$(SKIP_PATCHES) $(shell git ls-files rtl tb model murphi tests doc))
 
 $(SKIP_SOURCES)/applied: $(SKIP_BUILD)/sources.stamp
 	@rm -rf $(SKIP_SOURCES) && mkdir -p $(SKIP_SOURCES)
-	@cp -r rtl tb model murphi tests $(SKIP_SOURCES)/
-	@for patch in $(wildcard $(SKIP_PATCHES)); do \
+	@cp -r rtl tb model murphi tests doc $(SKIP_SOURCES)/
+	@for patch in $(SKIP_PATCHES); do \
 	    echo "skip-sources: applying $$patch"; \
 	    patch -p1 -s -d $(SKIP_SOURCES) < $$patch || exit 1; \
 	done
@@ -186,6 +186,7 @@ skip-ci: skip-model skip-signoff-function skip-patch-placed eco-patch-bad skip-s
 
 # the patched Murphi models, outside continuous integration
 skip-murphi: $(SKIP_SOURCES)/applied
-	$(MAKE) --no-print-directory model MODEL_SOURCE=$(SKIP_SOURCES)/murphi MODEL_BUILD=$(SKIP_BUILD)/murphi
+	$(MAKE) --no-print-directory model model-mutants MODEL_SOURCE=$(SKIP_SOURCES)/murphi \
+	    MODEL_BUILD=$(SKIP_BUILD)/murphi
 
 endif
