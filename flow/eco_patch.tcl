@@ -213,41 +213,38 @@ foreach inst $new_insts {
 }
 
 # legalize the new cells with every start cell locked
+proc legalize_new_cells {} {
+    global block start_places
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_places $name]} {
+            continue
+        }
+        lassign [dict get $start_places $name] x y orient status
+        if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+            error "eco patch: start cell $name moved in legalization"
+        }
+        $inst setPlacementStatus $status
+    }
+}
+legalize_new_cells
+
+# spread the new cells by timing, around the locked start
+# The centres of their neighbours are only a first guess: timing-driven placement then pulls
+# each cone toward the paths that it serves, and legalization settles it.
 foreach inst [$block getInsts] {
     if {[dict exists $start_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_places $name]} {
-        continue
-    }
-    lassign [dict get $start_places $name] x y orient status
-    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-        error "eco patch: start cell $name moved in legalization"
-    }
-}
-
-# spread the new cells by timing, around the locked start
-# The centres of their neighbours are only a first guess: timing-driven placement then pulls
-# each cone toward the paths that it serves, and legalization settles it.
 global_placement -incremental -timing_driven -density 0.9 -skip_io
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_places $name] && [list {*}[$inst getLocation] [$inst getOrient]]
-        ne [lrange [dict get $start_places $name] 0 2]} {
-        error "eco patch: start cell $name moved in placement"
-    }
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_places $name]} {
-        $inst setPlacementStatus [lindex [dict get $start_places $name] 3]
-    }
-}
+legalize_new_cells
 check_placement -verbose
 set moved 0
 foreach inst $new_insts {
@@ -288,35 +285,64 @@ proc distance {first second} {
     expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
 
-# hang each new flop on the clock leaf and scan enable of its nearest flop of the same clock
-# The leaf nets of the built tree are kept, so the new flops take the insertion delay of the
-# flops beside them.
-set root_of {}
+# hang each new flop on a clock leaf of its own clock, beside a flop of that leaf
+# A leaf is chosen by its distance plus a price on the load that it gains, 1 um for each percent
+# of its sinks, so that the new flops spread over the leaves and each arrival stays near that of
+# the tree. The new flop then moves next to the chosen sink, where the leaf wire already runs,
+# and legalization settles it.
+set load_price_um 100.0
+set leaves {}
 foreach flop $start_flops {
-    dict set root_of [$flop getName] [clock_root [[$flop findITerm CLK] getNet]]
+    set leaf [[$flop findITerm CLK] getNet]
+    if {![dict exists $leaves [$leaf getName]]} {
+        dict set leaves [$leaf getName] root [clock_root $leaf]
+        dict set leaves [$leaf getName] sinks {}
+    }
+    dict with leaves [$leaf getName] {
+        lappend sinks $flop
+    }
 }
+set gained {}
+dict for {leaf fields} $leaves {
+    dict set gained $leaf 0
+}
+set hung {}
 foreach entry $eco_flops {
     lassign $entry name kind where
     set inst [$block findInst [db_name $name]]
     set root [expr {$kind eq "port" ? "port $where" : "pin [lindex $where 0] [lindex $where 1]"}]
     set nearest ""
-    foreach flop $start_flops {
-        if {[dict get $root_of [$flop getName]] ne $root} {
+    dict for {leaf fields} $leaves {
+        if {[dict get $fields root] ne $root} {
             continue
         }
-        set gap [distance $inst $flop]
-        if {$nearest eq "" || $gap < $nearest_gap} {
-            set nearest $flop
-            set nearest_gap $gap
+        set sinks [dict get $fields sinks]
+        set price [expr {$load_price_um * $dbu * ([dict get $gained $leaf] + 1) / [llength $sinks]}]
+        foreach flop $sinks {
+            set gap [distance $inst $flop]
+            if {$nearest eq "" || $gap + $price < $nearest_cost} {
+                set nearest $flop
+                set nearest_gap $gap
+                set nearest_cost [expr {$gap + $price}]
+                set nearest_leaf $leaf
+            }
         }
     }
     if {$nearest eq ""} {
-        error "eco patch: no start flop is clocked from $root"
+        error "eco patch: no clock leaf of $root for $name"
     }
+    dict incr gained $nearest_leaf
+    lappend hung [list $inst $nearest $nearest_gap]
+    $inst setLocation {*}[$nearest getLocation]
+}
+legalize_new_cells
+check_placement -verbose
+foreach entry $hung {
+    lassign $entry inst nearest gap
     connect_pin [$inst findITerm CLK] [[$nearest findITerm CLK] getNet]
     connect_pin [$inst findITerm SE] [[$nearest findITerm SE] getNet]
-    puts [format "eco patch: %s on the clock leaf %s of %s, %.1f um away" $name \
-        [[[$nearest findITerm CLK] getNet] getName] [$nearest getName] [expr {double($nearest_gap) / $dbu}]]
+    puts [format "eco patch: %s on the clock leaf %s beside %s, moved %.1f um from its placement" [$inst getName] \
+        [[[$nearest findITerm CLK] getNet] getName] [$nearest getName] [expr {double($gap) / $dbu}]]
 }
 
 # stitch each new flop into the chain ahead of its nearest start flop

@@ -6,6 +6,7 @@ import gzip
 import hashlib
 import random
 import re
+import shutil
 import subprocess
 import sys
 from collections import defaultdict
@@ -486,6 +487,8 @@ def prove_equal(pairs, old, new, functions, work, seconds):
     for key, left, right in checks:
         lines += ["(push 1)", f"(assert (not (= {left} {right})))", "(check-sat)", "(pop 1)"]
     Path(work).write_text("\n".join(lines) + "\n")
+    if not shutil.which("z3"):
+        fail("the SMT solver z3 is not installed (Debian package z3)")
     result = subprocess.run(["z3", "-smt2", str(work)], capture_output=True, text=True)
     answers = [line.strip() for line in result.stdout.splitlines() if line.strip()]
     if len(answers) != len(checks) or any(answer not in ("sat", "unsat", "unknown") for answer in answers):
@@ -503,7 +506,7 @@ def endpoints(netlist):
             for pin, net in pins.items():
                 if directions[pin] == "INPUT" and pin not in ("clk", "rclk", "wclk"):
                     points[f"{name} {pin}"] = (name, pin, net)
-        elif master.startswith("DFF"):
+        elif master.startswith(("DFF", "SDFH")):
             points[f"{base_name(name)} D"] = (name, "D", pins["D"])
         elif master.startswith("ICG"):
             for pin in ("ENA", "SE"):
@@ -651,17 +654,17 @@ def main():
             fail(f"output {key} changes, which the patch does not handle")
     print(f"eco patch: {len(changed)} endpoints change, {len(added)} registers are new")
 
-    # find logic of the start that the new cones can share
-    # A net of a new cone whose function equals that of a start net, by random patterns and then
-    # by proof, is taken from the start layout instead of being built again.
-    start_drivers = {(instance, pin) for instance, pin in start.driver.values()}
-    old_by_value = {}
-    for net, (instance, pin) in old.driver.items():
-        if instance == "port" or is_leaf(old, instance) or (instance, pin) not in start_drivers:
+    # find logic of the start layout that the new cones can share
+    # A net of a new cone whose function equals that of a net of the start layout, by random
+    # patterns and then by proof against the layout's own netlist, is taken from the layout
+    # instead of being built again. The layout's timing repair has rewired some cells of the
+    # synthesized netlist under their old names, so only its own netlist can be trusted here.
+    start_values = Values(start, functions, arguments.patterns)
+    start_by_value = {}
+    for net, (instance, pin) in start.driver.items():
+        if instance == "port" or is_leaf(start, instance) or net.startswith("clknet"):
             continue
-        if function_of(old.instances[instance][0]) != function_of(start.instances[instance][0]):
-            continue
-        candidates = old_by_value.setdefault(old_values.value(net), [])
+        candidates = start_by_value.setdefault(start_values.value(net), [])
         if len(candidates) < 4:
             candidates.append(net)
     wanted = set()
@@ -677,11 +680,11 @@ def main():
         master, pins = new.instances[instance]
         directions = cells[master]["pins"]
         stack.extend(bit for name, bit in pins.items() if directions[name] == "INPUT")
-    pairs = [(f"{net} {index}", old_net, net) for net in sorted(wanted)
-             for index, old_net in enumerate(old_by_value.get(new_values.value(net), []))]
+    pairs = [(f"{net} {index}", start_net, net) for net in sorted(wanted)
+             for index, start_net in enumerate(start_by_value.get(new_values.value(net), []))]
     shared = {}
     if pairs:
-        proved, _ = prove_equal(pairs, old, new, functions, Path(arguments.out).with_suffix(".shared.smt2"),
+        proved, _ = prove_equal(pairs, start, new, functions, Path(arguments.out).with_suffix(".shared.smt2"),
                                 arguments.seconds)
         for key, old_net, net in pairs:
             if key in proved:
@@ -725,7 +728,7 @@ def main():
                 fail(f"input {net} is not a port of the start")
             return tcl_word(f"port {tcl_word(net)}")
         if net in shared:
-            driver, driver_pin = old.driver[shared[net]]
+            driver, driver_pin = start.driver[shared[net]]
             return tcl_word(f"pin {tcl_word(driver)} {driver_pin}")
         if instance in copied:
             if net not in net_names:
