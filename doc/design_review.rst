@@ -261,3 +261,199 @@ the plan explains.
        placement and the pins by edge, without the grid, with a routed
        picture beside it.
      - ``runs/layout.png`` and ``runs/layout_routed.png`` (run 11)
+
+
+Release 1.1: drain skip mask
+----------------------------
+
+The change of release 1.1 was reviewed against the released interface
+specification, the RTL of the drain sequencer and the control registers, the
+testbench and the rule for ECOs, before its specification was written (rows
+E1 to E6). Rows S1 to S12 give each case that the specification of the
+change sets, with the directed check of ``test=drain_skip`` that covers it.
+Rows D1 to D5 were found while the change was specified, built and laid
+out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A save that skipped stages 4 to 7 left the requests held, and a
+       restore with no stage skipped found them held, did not drain, and
+       replayed through four stages that were never drained. A save with
+       every stage skipped held the block, and every later command skipped
+       its drain.
+     - high
+     - The held requests keep the mask of the command that drained them,
+       and a SAVE or RESTORE under another mask sets ``ERROR.COMMAND`` and
+       has no other effect.
+     - rows S9 and S10
+   * - E2
+     - The testbench reads 0x024 and 0x027 and writes 0x025 as unlisted
+       addresses that answer SLVERR. A register at 0x024 would have answered
+       OKAY, and the write would have skipped stages in the next save. The
+       turn-around checker expected stage i+1 after stage i.
+     - medium
+     - ``DRAIN_SKIP`` is at 0x02C, which no test of release 1.0 probes, and
+       the turn-around checker follows the next stage that the command does
+       not skip, unchanged when none is skipped.
+     - the 11 runs of release 1.0, unchanged, on the patched design
+   * - E3
+     - With only the command's copy of the mask, a stage gated while idle
+       raised its acknowledge under a low request and set
+       ``DRAIN_PROTOCOL``. With only the register, ``ctl_rst_n`` alone
+       during a save reset the mask, and the gated stage's toggles were
+       judged.
+     - medium
+     - The check reads both copies, and the specification names them, the
+       edges at which they apply and what each reset does to them.
+     - rows S6 to S8
+   * - E4
+     - A save with every stage skipped that passed through the drain states
+       took about 4 cycles more than the held-request start, which already
+       reaches the bound of 26.
+     - medium
+     - A command with every stage skipped goes from idle straight to its
+       save or restore, as with held requests, and its start is measured
+       from the edge that takes the last transfer of the ``CTRL`` write.
+     - row S5
+   * - E5
+     - An RTL edited in place would have made the rebuilt start differ from
+       release 1.0, so the ECO would not have started from the released
+       layout.
+     - high
+     - The release 1.0 RTL, models, tests and scripts are unchanged. Every
+       change of release 1.1 is a patch in ``eco/`` that make applies to a
+       copy, with its own sign-off configuration that includes the locked
+       limits.
+     - ``make skip-start-check``: the rebuilt DEF equals release 1.0's
+   * - E6
+     - Timing repair on the routed start could resize or move start cells,
+       which the frozen placement check fails.
+     - low
+     - The timing stage holds every start cell at its size and place, and
+       repairs by sizing the patch's cells and adding cells. A start cell
+       that moved would be listed under the exceptions with its reason.
+     - sign-off frozen check, no start cell moved
+   * - S1
+     - No stage skipped: the block must drain and save as release 1.0.
+     - high
+     - Required by the specification.
+     - ``test=drain_skip``, and the 11 runs of release 1.0
+   * - S2
+     - Each stage skipped alone, its acknowledge clamped high or low.
+     - high
+     - Required by the specification.
+     - ``test=drain_skip``, all twelve stages, a save and a restore each
+   * - S3
+     - The first and the last stage skipped, alternate stages, and masks
+       that leave one stage or skip a run of stages.
+     - medium
+     - Required by the specification.
+     - ``test=drain_skip`` (0x801, 0x555, 0xAAA, 0x7FE, 0xFFE, 0x7FF, 0x3C0),
+       with the turn-around checked across skipped stages
+   * - S4
+     - The wait for low acknowledges and its timeout must pass over skipped
+       stages.
+     - medium
+     - Required by the specification.
+     - ``test=drain_skip``, skipped stages high and a drained stage stuck
+       high
+   * - S5
+     - Every stage skipped: no drain, HELD with every request low, and the
+       save start within 26 cycles of the ``CTRL`` write.
+     - high
+     - Required by the specification.
+     - ``test=drain_skip``, which reaches 26 with writes in flight
+   * - S6
+     - A gated stage whose acknowledge sits high or toggles while the block
+       is idle.
+     - medium
+     - Not judged while ``DRAIN_SKIP`` names it, judged otherwise.
+     - ``test=drain_skip``
+   * - S7
+     - The same stage during a save and a restore that skip it, while an
+       early fall of a drained stage must still be caught.
+     - medium
+     - Required by the specification.
+     - ``test=drain_skip``
+   * - S8
+     - ``ctl_rst_n`` alone during a save that skips the gated stage, and
+       ``rst_n`` alone.
+     - medium
+     - The command copy keeps the stage unjudged through ``ctl_rst_n``, and
+       the register copy through ``rst_n``.
+     - ``test=drain_skip``
+   * - S9
+     - SAVE and RESTORE while the requests are held under another mask.
+     - high
+     - Refused with ``ERROR.COMMAND``, and nothing else changes.
+     - ``test=drain_skip`` (four pairs of masks), ``test=random +seed=2``
+   * - S10
+     - A mask change during a drain, a save, a restore and while the
+       requests are held.
+     - medium
+     - The running command keeps its mask, and the next command takes the
+       new one or is refused.
+     - ``test=drain_skip``
+   * - S11
+     - The register's byte strobes, its neighbours and its resets.
+     - low
+     - ``ctl_rst_n`` alone clears it and ``rst_n`` alone keeps it, and 0x024
+       and 0x028 stay unlisted.
+     - ``test=drain_skip``
+   * - S12
+     - Random traffic with masks.
+     - medium
+     - The random run draws masks from a source of its own, so its other
+       draws are those of release 1.0.
+     - ``test=random +seed=2``
+   * - D1
+     - Laid out as an ECO, the mask compare on the command path and the
+       choice of the next stage behind the acknowledge missed setup by
+       1,080 ps after the patch and by 384 ps after repair.
+     - high
+     - The compares of ``DRAIN_SKIP`` with the held mask and with 0xFFF,
+       and the first and next stage to drain, are taken from flops a cycle
+       ahead. Both are steady for longer than that, because a command
+       reaches the main sequencer at least two cycles after its mask write,
+       and an acknowledge counts at least three cycles after its stage is
+       chosen.
+     - run 13 record, all 12 runs
+   * - D2
+     - The specification did not say when the command copy ends for a
+       command whose requests never rose (every stage skipped, a timeout,
+       a release during the wait).
+     - low
+     - It ends when the drain sequence is idle again with every request
+       low.
+     - ``test=drain_skip``
+   * - D3
+     - The specification did not tie a ``DRAIN_SKIP`` write to an edge, so
+       the exemption of an acknowledge near the write could not be checked.
+     - low
+     - The write takes effect at the ``clk_ctl`` edge at which
+       ``axi_bvalid`` rises for it. The testbench still leaves
+       acknowledge edges within a few cycles of a mask change unjudged.
+     - ``test=drain_skip``, weakness listed
+   * - D4
+     - ``DRAIN_SKIP`` written during a drain to name a stage that the
+       command drains exempts that stage's early rise.
+     - low
+     - Kept as specified, since the register copy names a gated stage. The
+       specification gives the outcome among the requests that meet.
+     - ``test=drain_skip``
+   * - D5
+     - No test pins the two cycles by which the flopped mask compares of
+       row D1 run ahead of a command, because the testbench's AXI master
+       brings a command at the earliest four cycles after its mask write.
+     - low
+     - none, listed as a weakness
+     - none
+

@@ -308,8 +308,10 @@ command is taken, and is 0 in release 1.0.
 
 A command that finds `DRAIN_SKIP` at 0xFFF (release 1.1) goes from idle
 straight to its save or restore, as it does when the requests are already
-held. The drain then counts as held, with every request low and
-`STATUS.HELD` set.
+held, and `STATUS.state` never shows DRAIN for it. The drain then counts as
+held, with every request low. `STATUS.HELD` is set one cycle after the
+command is taken, so a `STATUS` read issued after the write response sees
+it.
 
 The held requests keep the mask of the command that drained them
 (release 1.1). A SAVE or RESTORE that finds the requests held under a mask
@@ -336,19 +338,29 @@ request is low. The block reads two copies of the mask for this:
 - the register copy, `DRAIN_SKIP` as written, which `ctl_rst_n` resets
   to 0, and
 - the command copy, taken with the command, which is in force from the
-  rising edge after the one that takes the command until the requests
-  fall. `rst_n` ends it, because it drops the requests, and `ctl_rst_n`
-  leaves it as it is.
+  rising edge after the one that takes the command until the drain
+  sequence is idle again with every request low. That is when the
+  requests fall or, for a drain that raised none, at a timeout, a release
+  or the end of a restore. A save under 0xFFF keeps it while the drain
+  counts as held. `rst_n` ends it, because it drops the requests, and
+  `ctl_rst_n` leaves it as it is.
 
 An acknowledge edge sampled at rising edge n is not judged when the request
 that it is judged against is low and either copy, as it stands in the cycle
-after edge n, skips the stage. Every other acknowledge edge is judged as
+after edge n, skips the stage. A write to `DRAIN_SKIP` takes effect at the
+`clk_ctl` rising edge at which `axi_bvalid` rises for it. Every other acknowledge edge is judged as
 above. So a stage that you gate while the block is idle can toggle its
 acknowledge once its bit is set in `DRAIN_SKIP`. Through `ctl_rst_n` alone
 during a command that skips it, the command copy keeps it unjudged until
-the requests fall, and through `rst_n` alone the register copy does. After
-a `ctl_rst_n` that has cleared `DRAIN_SKIP`, write the mask again before
-the requests of the running command fall.
+the requests fall, and through `rst_n` alone the register copy does.
+
+After a `ctl_rst_n` that has cleared `DRAIN_SKIP`, a gated stage is judged
+again from the time that no command copy skips it until you write the mask
+again, so write `DRAIN_SKIP` first after the reset. A restore that ends,
+or a wait that times out, while the control domain is in reset or before
+your write, leaves the gated stage judged in that time, and an edge of its
+acknowledge after the control domain leaves reset sets
+`ERROR.DRAIN_PROTOCOL`. Clear that error after the mask is written again.
 
 The requests fall together, and `STATUS.HELD` clears, after the last replay
 transfer of a restore, on `CTRL.RELEASE`, at the end of a restore with
@@ -561,6 +573,11 @@ Requests that meet
    * - `DRAIN_SKIP` write and a drain, save or restore (release 1.1)
      - The running command keeps the mask it was taken with. The new mask
        applies from the next command.
+   * - `DRAIN_SKIP` names a stage that the running command drains
+       (release 1.1)
+     - The stage is drained as the command's mask says. While its request
+       is low, its acknowledge is not judged, so an early rise on it sets
+       no error. A fall while its request is high is judged.
    * - `DRAIN_SKIP` write while the requests are held (release 1.1)
      - The requests stay held. A SAVE or RESTORE under the new mask is
        rejected with `ERROR.COMMAND` until `CTRL.RELEASE` drops them.
@@ -575,7 +592,9 @@ Requests that meet
        `ERROR.DRAIN_PROTOCOL`.
    * - `ctl_rst_n` during a command that skips stages (release 1.1)
      - `DRAIN_SKIP` reads 0. The command finishes with its own mask, and
-       its skipped stages stay unjudged until its requests fall.
+       its skipped stages stay unjudged until its requests fall. If they
+       fall before the mask is written again, a gated stage's acknowledge
+       edge can set `ERROR.DRAIN_PROTOCOL`.
    * - `rst_n` during a command that skips stages (release 1.1)
      - The requests fall and the command copy ends. The stages that
        `DRAIN_SKIP` names stay unjudged.
