@@ -493,7 +493,7 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
      endtask
  
      function automatic bit [39:0] random_base();
-@@ -1301,16 +1304,526 @@
+@@ -1301,16 +1304,678 @@
      endtask
  
      // ---------------------------------------------------------------------------
@@ -525,6 +525,151 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
 +      wait_intake();
 +      save(base);
 +      restore(base, record_length[$]);
++    endtask
++
++    // Count the rises of one acknowledge over a number of cycles.
++    task automatic count_rises(input int stage, input int length, inout int rises);
++      logic level = drain_ack[stage];
++      repeat (length) begin
++        @(negedge clk);
++        if (drain_ack[stage] && !level)
++          rises++;
++        level = drain_ack[stage];
++      end
++    endtask
++
++    // Hold the control domain in reset while the gated stage is judged, then release it. The stage
++    // is clamped low well before the release, so that no edge meets the reset synchronizer.
++    task automatic judged_in_control_reset(input int stage, input string what);
++      int rises = 0;
++      count_rises(stage, 60, rises);
++      if (rises == 0)
++        fail($sformatf("drain_ack[%0d] did not rise in ctl_rst_n after %s", stage, what));
++      note($sformatf("%0d rises of drain_ack[%0d] in ctl_rst_n after %s", rises, stage, what));
++      u_downstream.gate(stage, 0, 0);
++      cycles(16);
++      ctl_rst_n = 1;
++      reset_control_model();
++    endtask
++
++    // After ctl_rst_n the gated stage is judged until DRAIN_SKIP names it again.
++    task automatic judged_until_rewrite(input bit [11:0] mask, input int stage, input string what);
++      bit [31:0] data;
++      int rises = 0;
++      read_expect(ADDR_ERROR, 32'h0, $sformatf("ERROR after edges of drain_ack[%0d] in ctl_rst_n after %s", stage,
++                                                what));
++      read_expect(ADDR_DRAIN_SKIP, 32'h0, $sformatf("DRAIN_SKIP after ctl_rst_n during %s", what));
++
++      // judge edges before the rewrite
++      u_downstream.gate(stage, 0, 1);
++      count_rises(stage, 30, rises);
++      if (rises == 0)
++        fail($sformatf("drain_ack[%0d] did not rise between ctl_rst_n and the DRAIN_SKIP write", stage));
++      cycles(8);
++      axi_read(ADDR_ERROR, data);
++      if ((data & ERROR_DRAIN_PROTOCOL) == 0)
++        fail($sformatf("ERROR.DRAIN_PROTOCOL clear after %0d rises of drain_ack[%0d] after ctl_rst_n and %s",
++                       rises, stage, what));
++      check_errors();
++
++      // rewrite the mask and clear
++      set_skip(mask);
++      clear_errors();
++      rises = 0;
++      count_rises(stage, 60, rises);
++      if (rises == 0)
++        fail($sformatf("drain_ack[%0d] did not rise after the DRAIN_SKIP write", stage));
++      cycles(8);
++      read_expect(ADDR_ERROR, 32'h0, $sformatf("ERROR after %0d rises of drain_ack[%0d] under DRAIN_SKIP 0x%03h",
++                                                rises, stage, mask));
++      check_idle();
++      u_downstream.ungate(stage);
++      cycles(4);
++    endtask
++
++    // A restore that skips a toggling stage ends while ctl_rst_n alone is asserted.
++    task automatic restore_end_in_control_reset(input bit [11:0] mask, input int stage, input bit [39:0] base);
++      string what = $sformatf("a restore under 0x%03h", mask);
++      note($sformatf("%s ends in ctl_rst_n, gated stage %0d toggling", what, stage));
++      if (held)
++        release_requests();
++      set_skip(mask);
++      u_downstream.gate(stage, 0, 1);
++      push_random_writes(300);
++      wait_intake();
++      save(base);
++      u_downstream.replay_percent = 30;
++      begin_restore(base, record_length[$]);
++      wait_replays(20);
++
++      // assert ctl_rst_n alone
++      @(negedge clk);
++      ctl_rst_n = 0;
++      cycles(10);
++      if (reg_in_ready || replay_expected.size() == 0)
++        fail($sformatf("%s ended before the control domain was in reset", what));
++
++      // The intake opens when the restore ends, and the requests have fallen by then.
++      while (replay_expected.size() > 0 || !reg_in_ready || drain_req != 0) begin
++        @(negedge clk);
++        if (cycle - restore_start_cycle > 20000) begin
++          fail($sformatf("%s did not end in ctl_rst_n", what));
++          finish();
++        end
++      end
++      cycles(4);
++      judged_in_control_reset(stage, what);
++      u_downstream.replay_percent = 100;
++      end_restore();
++      judged_until_rewrite(mask, stage, what);
++    endtask
++
++    // A SAVE that skips a toggling stage times out in its wait while ctl_rst_n alone is asserted,
++    // because a drained stage holds its acknowledge high.
++    task automatic timeout_in_control_reset(input bit [11:0] mask, input int stage, input int stuck,
++                                            input bit [39:0] base);
++      string what = $sformatf("a wait under 0x%03h that timed out", mask);
++      longint response;
++      note($sformatf("SAVE under 0x%03h times out in ctl_rst_n, gated stage %0d toggling, stage %0d held high", mask,
++                     stage, stuck));
++      if (held)
++        release_requests();
++      set_skip(mask);
++      u_downstream.gate(stage, 0, 1);
++      push_random_writes(50);
++      wait_intake();
++      save(base);
++
++      // The stuck stage keeps the acknowledge of its drain after the release.
++      u_downstream.override_value[stuck] = 1;
++      u_downstream.override_enable[stuck] = 1;
++      release_requests();
++      check_idle();
++
++      // The command is taken before its response, and the wait ends at the 1,024th check after it.
++      drain_allowed = 0;
++      take_skip();
++      command(COMMAND_SAVE);
++      skip_taken();
++      response = u_axi.write_response_cycle;
++      while (cycle < response + DRAIN_WAIT_LIMIT - 200)
++        @(negedge clk);
++      expect_state(STATE_DRAIN, "while waiting for a stuck acknowledge");
++      while (cycle < response + DRAIN_WAIT_LIMIT - 80)
++        @(negedge clk);
++      ctl_rst_n = 0;
++      while (cycle < response + DRAIN_WAIT_LIMIT + 8)
++        @(negedge clk);
++
++      // The timeout ends the command copy.
++      copy_certain = '0;
++      copy_settled_from = cycle + 3;
++      judged_in_control_reset(stage, what);
++      check_idle();
++      judged_until_rewrite(mask, stage, what);
++      u_downstream.override_enable[stuck] = 0;
++      wait_acks_low();
++      check_idle();
 +    endtask
 +
 +    task automatic test_drain_skip();
@@ -955,6 +1100,13 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
 +      release_requests();
 +      set_skip(12'h000);
 +      skip_round(base + 40'h3F_0000, 30);
++
++      // gated stages judged after ctl_rst_n
++      restore_end_in_control_reset(SKIP_ALL, 0, base + 40'h50_0000);
++      restore_end_in_control_reset(12'h020, 5, base + 40'h51_0000);
++      timeout_in_control_reset(12'h001, 0, 1, base + 40'h52_0000);
++      set_skip(12'h000);
++      skip_round(base + 40'h53_0000, 30);
 +      note($sformatf("%0d turn-arounds checked across skipped stages, %0d acknowledge edges left unjudged",
 +                     turnaround_gap_checks, unjudged_edges));
 +      if (unsure_edges > 0)
@@ -1020,7 +1172,7 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
          case (random.below(16))
            0, 1: begin
              push_random_writes(random.range(1, 600), 5);
-@@ -1361,7 +1874,8 @@
+@@ -1361,7 +2026,8 @@
              cycles(random.range(0, 200));
  
              // The abort is certain only while the drain or several beats are still ahead.
@@ -1030,7 +1182,7 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
                expected_errors |= ERROR_ABORT;
              else
                uncertain_errors |= ERROR_ABORT;
-@@ -1409,18 +1923,29 @@
+@@ -1409,18 +2075,29 @@
                release_requests();
              wait_acks_low();
              pick = random.range(3, STAGES - 2);
@@ -1064,7 +1216,7 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
              u_downstream.override_value[pick] = 0;
              cycles(random.range(1, 5));
              u_downstream.override_enable[pick] = 0;
-@@ -1431,6 +1956,12 @@
+@@ -1431,6 +2108,12 @@
              note("random command during a drain");
              if (held)
                release_requests();
@@ -1077,7 +1229,7 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
              u_downstream.rise_min = 6;
              u_downstream.rise_max = 10;
              begin_save(random_base());
-@@ -1474,6 +2005,7 @@
+@@ -1474,6 +2157,7 @@
              end_save();
            end
          endcase
@@ -1085,7 +1237,7 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
          u_downstream.rise_min = 0;
          u_downstream.rise_max = 3;
          check_unshadowed();
-@@ -1495,6 +2027,7 @@
+@@ -1495,6 +2179,7 @@
          "restore_length": test_restore_length();
          "commands": test_commands();
          "random": test_random();
