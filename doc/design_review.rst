@@ -271,8 +271,8 @@ specification, the RTL of the drain sequencer and the control registers, the
 testbench and the rule for ECOs, before its specification was written (rows
 E1 to E6). Rows S1 to S12 give each case that the specification of the
 change sets, with the directed check of ``test=drain_skip`` that covers it.
-Rows D1 to D5 were found while the change was specified, built and laid
-out.
+Rows D1 to D7 were found while the change was specified, modelled, built
+and laid out.
 
 .. list-table::
    :header-rows: 1
@@ -456,4 +456,18 @@ out.
      - low
      - none, listed as a weakness
      - none
-
+   * - D6
+     - The drain model found that a restore which ends while ``ctl_rst_n``
+       is asserted drops the command copy of a gated stage before software
+       can write ``DRAIN_SKIP`` again, so its next acknowledge edge sets
+       ``DRAIN_PROTOCOL``.
+     - low
+     - Kept. The specification gives the outcome and tells software to
+       write the mask first after the reset and clear the error.
+     - drain model counterexample, ``test=drain_skip``
+   * - D7
+     - The same with a wait for low acknowledges that times out while
+       ``ctl_rst_n`` is asserted.
+     - low
+     - As D6.
+     - drain model counterexample, ``test=drain_skip``
