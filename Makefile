@@ -202,24 +202,32 @@ ir: $(FLOW_BUILD)/ir.rpt
 $(FLOW_BUILD)/ir.rpt: $(FLOW_BUILD)/placed.odb flow/ir.tcl flow/setup.tcl flow/settings.tcl signoff/gctx.limits.toml
 	$(call run_analysis,ir,$(FLOW_BUILD)/placed.odb)
 
-# full sign-off from a clean checkout: every stage to GDS, the views, the command and the own checks
+# full sign-off from a clean checkout: release 1.0, then release 1.1 on top of it
+.PHONY: signoff signoff-1.0
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory skip-signoff || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see signoff/pending"; exit 1; fi; \
+	echo "signoff: both releases signed off"
+
+# release 1.0: every stage to GDS, the views, the command and the own checks
 # Every part runs even after one has failed, so that one call reports all misses.
-.PHONY: signoff
-signoff: final handoff layout-pictures
+signoff-1.0: final handoff layout-pictures
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory handoff-sdc-check-bad views-check-bad || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FLOW_BUILD)/final.v CHECK_DEF=$(FLOW_BUILD)/final.def || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see signoff/pending"; exit 1; fi; \
-	echo "signoff: every check passed"
+	if [ $$status -ne 0 ]; then echo "signoff-1.0: some checks failed, see signoff/pending"; exit 1; fi; \
+	echo "signoff-1.0: every check passed"
 
-# release run: the whole sign-off under the release bars, then DRC on the windows of four more seeds
+# release 1.0 run: its sign-off under the release bars, then DRC on the windows of four more seeds
 .PHONY: release
 release:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory signoff-1.0 SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory drc-seeds || status=1; \
 	if [ $$status -ne 0 ]; then echo "release: some checks failed"; exit 1; fi; \
 	echo "release: every check passed"

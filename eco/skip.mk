@@ -99,12 +99,12 @@ skip-frozen-check: $(SKIP_BUILD)/final.def
 	else diff $(SKIP_FROZEN) $(SKIP_BUILD)/frozen.toml | head -10; \
 	    echo "skip-frozen-check: $(SKIP_FROZEN) differs from the patch record, run make skip-frozen-list"; exit 1; fi
 
-# power grid of the ECO layout against the start, and the abstracts when both are built
+# power grid and abstract of the ECO layout against those of the start
 ECO_CHECK = python3 scripts/eco_check.py
 
-skip-eco-check: $(SKIP_BUILD)/final.def
+skip-eco-check: $(SKIP_BUILD)/final.def $(HANDOFF)/gctx.lef
 	$(ECO_CHECK) --start-def $(FLOW_BUILD)/final.def --def $(SKIP_BUILD)/final.def \
-	    $(if $(wildcard $(HANDOFF)/gctx.lef $(SKIP_HANDOFF)/gctx.lef),--start-lef $(HANDOFF)/gctx.lef --lef $(SKIP_HANDOFF)/gctx.lef)
+	    --start-lef $(HANDOFF)/gctx.lef --lef $(SKIP_HANDOFF)/gctx.lef
 
 # hand-off views of release 1.1, by the release 1.0 recipes on the ECO layout
 SKIP_HANDOFF := $(BUILD)/handoff-1.1
@@ -147,9 +147,9 @@ skip-signoff: skip-final skip-handoff skip-pictures
 	if [ $$status -ne 0 ]; then echo "skip-signoff: some checks failed, see signoff/pending"; exit 1; fi; \
 	echo "skip-signoff: every check passed"
 
-# release 1.1 under the release bars
+# release 1.1 under the release bars, recording its figures in runs/signoff.csv
 skip-release:
-	$(MAKE) --no-print-directory skip-signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory skip-signoff SIGNOFF_FLAGS="--release --record"
 
 # the patch computed on the placed netlist of continuous integration, whose names are the start's
 .PHONY: skip-patch-placed skip-ci eco-patch-bad skip-start-check-bad skip-eco-check-bad skip-murphi

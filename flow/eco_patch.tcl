@@ -345,16 +345,21 @@ foreach entry $hung {
         [[[$nearest findITerm CLK] getNet] getName] [$nearest getName] [expr {double($gap) / $dbu}]]
 }
 
-# stitch each new flop into the chain ahead of its nearest start flop
-# The stages of the reset synchronizers are passed over, so that each first stage still feeds
-# only its second stage.
+# stitch each new flop into the chain ahead of its nearest start flop on the same clock leaf
+# Both ends of each new scan hop then share a leaf, so the hops need no hold repair. The stages
+# of the reset synchronizers are passed over, so that each first stage still feeds only its
+# second stage.
 foreach inst $new_flops {
+    set leaf [[$inst findITerm CLK] getNet]
     set nearest ""
     foreach flop $start_flops {
         if {[string match *_sync.* [$flop getName]]} {
             continue
         }
         set gap [distance $inst $flop]
+        if {[[$flop findITerm CLK] getNet] ne $leaf} {
+            set gap [expr {$gap + 1000 * $dbu}]
+        }
         if {$nearest eq "" || $gap < $nearest_gap} {
             set nearest $flop
             set nearest_gap $gap

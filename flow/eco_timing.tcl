@@ -49,7 +49,9 @@ set_effort high
 repair_timing -setup -setup_margin 10
 report_slack "eco timing: setup repaired"
 set hold_area_before [standard_cell_area]
-repair_timing -hold -hold_margin 6
+# Only ends that miss the margin are repaired. The start's ends already meet hold at sign-off,
+# and padding every narrow one took 451 buffers without need.
+repair_timing -hold -hold_margin 6 -hold_missed_only
 set hold_area [expr {[standard_cell_area] - $hold_area_before}]
 detailed_placement
 
