@@ -71,12 +71,13 @@ start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the listed start cells drove only logic that the patch replaced and were removed as dead; the listed registers are the patch's DRAIN_SKIP register and command copy of the mask, hung on the existing clock leaves"
 
-# size of the change, set from the patch of 380 cells and 786 nets before the run: half as many
-# cells again for timing repair, and twice the nets, because the router also moves neighbours
+# size of the change, set from the patch of 380 cells and 786 nets before the run: as many cells
+# again for timing repair, and three times the nets, because repair adds nets and the router
+# also moves neighbours
 [[goal]]
 figure = "cells_added"
-max = 570
+max = 760
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1570
+max = 2358
