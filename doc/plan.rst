@@ -651,3 +651,43 @@ no longer load, because the intake's ready is already low in every cycle in
 which its head is held, and the coverage report of run 08 listed its lines as
 unreached. It was removed with that report as the reason, and an RTL
 assertion now checks that a taken write finds the head empty or leaving.
+
+
+Release 1.1 change
+------------------
+
+Release 1.1 adds the drain skip mask without touching the frozen sources.
+The patches in ``eco/`` change three units and the top's wiring:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Change
+   * - ``gctx_axi``
+     - ``DRAIN_SKIP`` at word 0x00B, reset by ``ctl_rst_n``, passed to the
+       main domain as a level
+   * - ``gctx_ctrl``
+     - command copy of the mask, latched with the base and length behind
+       the same clock gate. The compares of ``DRAIN_SKIP`` with the held
+       mask and with 0xFFF are taken from flops a cycle ahead, and a command
+       under 0xFFF goes to its save or restore as with held requests.
+   * - ``gctx_drain_seq``
+     - wait, walk and held requests over the stages that the command does
+       not skip, with the first and next stage chosen from flops a cycle
+       ahead, and the acknowledge judge reading both copies of the mask
+
+The compares can run a cycle ahead because a command reaches the main
+sequencer at least two cycles after the write of its mask, and the choice
+of stage can, because an acknowledge counts at least three cycles after its
+stage is chosen. The two-cycle turn-around is unchanged.
+
+The change is laid out as a functional ECO on the release 1.0 layout. The
+patch is the fan-in cones of the 75 register inputs and gate enables whose
+function changes, taken from the resynthesized patched RTL, with logic that
+the routed start already holds shared where a proof shows it equal. The new
+cells are placed by timing with every start cell locked, the 35 new flops
+hang on existing clock leaves beside their sinks and join the scan chains
+there, and timing repair sizes and adds cells with the start cells held.
+Runs 13 and 14 give the figures.

@@ -14,7 +14,7 @@ is the same to the byte as that of run 11 (DEF hash c04712b0...).
 The report of the whole run gives the verdict PASS under the release bars,
 with nothing open. The clock report, the hand-off checks and the own checks
 passed again. The whole call took 66 minutes, of which the four DRC runs
-took about half. Commit 6c26976 is tagged v1.0.
+took about half. Release 1.0 is commit 6c26976.
 
 DRC coverage
 ------------

@@ -139,3 +139,13 @@ the routing reserve. Area is standard-cell area.
      - 0 in 158 windows
      - 5,998
      - `release 1.0 <12-release.rst>`_
+   * - 13
+     - 3232327
+     - release 1.1 ECO, whole sign-off of attempt e, goals and record failed
+     - +23.8
+     - 0
+     - +9.4
+     - not kept
+     - 0
+     - 6,081
+     - `drain skip ECO <13-drain-skip-eco.rst>`_
