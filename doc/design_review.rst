@@ -302,7 +302,10 @@ and laid out.
      - medium
      - ``DRAIN_SKIP`` is at 0x02C, which no test of release 1.0 probes, and
        the turn-around checker follows the next stage that the command does
-       not skip, unchanged when none is skipped.
+       not skip, unchanged when none is skipped. The testbench's checks of
+       request order, counting, first request, replay, idle requests and
+       the ``rst_n`` readies follow the command's mask in the same way, so
+       they too are unchanged at mask 0. None was removed or relaxed.
      - the 11 runs of release 1.0, unchanged, on the patched design
    * - E3
      - With only the command's copy of the mask, a stage gated while idle
