@@ -16,7 +16,7 @@ SKIP_LEFS = $(foreach flavor,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f
 ifneq ($(FLOW_BUILD),$(SKIP_BUILD))
 
 .PHONY: skip-sources skip-synth skip-patch skip-final skip-start-check skip-model skip-eqcheck skip-signoff \
-    skip-signoff-function skip-release
+    skip-signoff-function skip-release skip-record
 
 # copy the frozen sources and apply the patches in order
 skip-sources: $(SKIP_SOURCES)/applied
@@ -147,9 +147,13 @@ skip-signoff: skip-final skip-handoff skip-pictures
 	if [ $$status -ne 0 ]; then echo "skip-signoff: some checks failed, see signoff/pending"; exit 1; fi; \
 	echo "skip-signoff: every check passed"
 
-# release 1.1 under the release bars, recording its figures in runs/signoff.csv
+# release 1.1 under the release bars, against the figures that runs/signoff.csv records
 skip-release:
-	$(MAKE) --no-print-directory skip-signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory skip-signoff SIGNOFF_FLAGS=--release
+
+# the sign-off command's figures of the release 1.1 layout, written to runs/signoff.csv
+skip-record: $(SKIP_BUILD)/final.gds
+	signoff run $(SKIP_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 # the patch computed on the placed netlist of continuous integration, whose names are the start's
 .PHONY: skip-patch-placed skip-ci eco-patch-bad skip-start-check-bad skip-eco-check-bad skip-murphi

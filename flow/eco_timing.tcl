@@ -41,7 +41,9 @@ puts "eco timing: [llength $start_cells] start cells held, [dict size $added] pa
 # repair slew and load, then setup, then hold
 set cell_area_before [standard_cell_area]
 global_route -start_incremental
-repair_design
+# Keep a tenth of each slew and load limit in hand, because sign-off extracts the routed wires
+# afresh: without it one input of the patch ended 9 ps over its 320 ps limit.
+repair_design -slew_margin 10 -cap_margin 10
 report_slack "eco timing: design repaired"
 # Only the cells of the patch and the repair's own are free to move, so the higher effort
 # works on them alone.
