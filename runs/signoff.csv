@@ -15,3 +15,19 @@ gctx,setup_slack_ns,0.023131
 gctx,synth_cells,26518
 gctx,timed_endpoints,40352
 gctx,wire_length_um,329607
+gctx-skip,bench_full_restore_cycles,4096
+gctx-skip,bench_full_save_cycles,544
+gctx-skip,bench_save_start_cycles,15
+gctx-skip,cell_area_um2,6046.33
+gctx-skip,core_area_um2,27970.9
+gctx-skip,die_area_um2,30051.7
+gctx-skip,excepted_endpoints,8
+gctx-skip,exceptions,6
+gctx-skip,hold_slack_ns,0.009415
+gctx-skip,max_delays_ns,10.943
+gctx-skip,period_ns,0.943
+gctx-skip,power_mw,130.791
+gctx-skip,setup_slack_ns,0.02423
+gctx-skip,synth_cells,26831
+gctx-skip,timed_endpoints,40492
+gctx-skip,wire_length_um,346394
