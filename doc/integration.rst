@@ -10,8 +10,56 @@ engine. Every copy is the same hard block with the same views, and has its own
 clock, resets, register intake, replay port, memory client port, twelve drain
 pairs and AXI4-Lite slave. The ports and protocols are given in the
 Garcinia-CTX interface specification. The figures below are those of run 11,
-the signed-off layout of the 2:1 die, unless a row names another run. Runs 09
-to 11 built the same layout, and their figures are equal.
+the signed-off layout of release 1.0 on the 2:1 die, unless a row names
+another run. Runs 09 to 11 built the same layout, and their figures are
+equal. The section on release 1.1 gives what that release changes.
+
+
+Release 1.1
+-----------
+
+Release 1.1 adds the drain skip mask, ``DRAIN_SKIP`` at 0x02C, with which
+software names the downstream stages that a drain passes over, such as
+stages whose power is gated and whose acknowledge is clamped. It resets to 0,
+and at 0 the block behaves as release 1.0, so software that never writes it
+needs no change. The interface specification gives the register and its
+rules. Release 1.1 was built as a functional ECO on the release 1.0 layout,
+so the block's outline, pins and supplies are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View or figure
+     - Release 1.1
+   * - outline, pins, pin order, LEF
+     - unchanged: ``gctx.lef`` equals release 1.0's line for line
+   * - power grid and supply pins
+     - unchanged: every supply wire of the DEF equals release 1.0's
+   * - register map
+     - ``DRAIN_SKIP`` added at 0x02C, which release 1.0 answers with
+       SLVERR. Every other register is unchanged.
+   * - ``gctx.v``
+     - renewed: 559 cells added and 166 removed, no start cell resized
+       or moved
+   * - ``gctx_slow.lib``, ``gctx_fast.lib``, ``gctx_*.spef``
+     - renewed from the ECO layout, 38,240 routed nets
+   * - ``gctx_func.sdc``, ``gctx_shift.sdc``
+     - written again from the ECO layout, from unchanged constraints
+   * - scan chains
+     - 35 new flops stitched into the chains beside flops of their own
+       clock leaf: 562 to 581 flops a chain, given in
+       ``gctx_scan_chains.txt``
+   * - clock tree
+     - unchanged cells and places. The new flops hang on existing leaves
+       (insertion 253.6 ps on ``clk`` and 235.3 ps on ``clk_ctl`` at SS, skew 62.1 ps at SS and 46.0 ps at FF, port registers of the intake, replay and memory at a mean of 209.8 ps at SS and 127.3 ps at FF, hold buffers 5.17% of the cell area).
+   * - ``gctx.gds``
+     - renewed, with the same macros and grid
+   * - slack
+     - +24.2 ps setup at SS and +9.4 ps hold at FF in ``func`` by the sign-off command, estimates as for release 1.0
+
+All release 1.1 figures come from run 15, its release run, and the views
+from ``make skip-handoff`` on the same layout, in ``build/handoff-1.1/``.
 
 
 Outline and placement

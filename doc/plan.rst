@@ -690,4 +690,4 @@ the routed start already holds shared where a proof shows it equal. The new
 cells are placed by timing with every start cell locked, the 35 new flops
 hang on existing clock leaves beside their sinks and join the scan chains
 there, and timing repair sizes and adds cells with the start cells held.
-Runs 13 and 14 give the figures.
+Runs 13 to 15 give the figures.

@@ -70,6 +70,10 @@ Attempts
        only where it misses
      - -586.9 ps, +10.1 ps
      - +15.5 ps, +10.1 ps
+   * - g
+     - a tenth of each slew and load limit kept in hand by the repair
+     - -586.9 ps, +10.1 ps
+     - +15.8 ps, +10.1 ps
 
 In attempt a the worst path ran from ``drain_skip_q[8]`` on ``clk_ctl``
 through the 12-bit compare with the held mask into the main sequencer's
@@ -116,14 +120,14 @@ hold repair also padded 698 start ends that met hold narrowly
 leaf and repairs only the ends that miss the margin. The goals had been set
 from the patch at half as many cells again and twice the nets. They are now
 set, before the release run, at twice the patch's cells and three times the
-nets that it touches. The record check needs a run with ``--record``, which
-the release run is.
+nets that it touches. The record check needs a run of its own with ``--record``,
+because the command records nothing under the release bars.
 
-Result
-------
+Attempt f and the record run
+----------------------------
 
-Attempt f is the release 1.1 layout, and run 14 is its release run. On the
-same layout before that run, the frozen check gave these figures:
+On attempt f the frozen check gave these figures, against those of attempt
+e:
 
 .. list-table::
    :header-rows: 1
@@ -150,5 +154,27 @@ same layout before that run, the frozen check gave these figures:
      - 98.6 ps (attempt d)
      - 62.1 ps
 
-Every start cell kept its size and place, and the scan chains hold 562 to
-581 flops, within 3.4%.
+A whole sign-off run with ``--record`` on attempt f failed one check:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 209 s
+           fail slew/func/SS: 1 pins over; worst eco_cell_321/C 0.3286 ns (at most 0.32)
+
+The repair had met the limit on the layout tool's own extraction, and the
+sign-off extraction put that input 8.6 ps over. Attempt g keeps a tenth of
+each slew and load limit in hand in ``repair_design``. Run 14, the whole
+sign-off with ``--record`` on attempt g, gave this, and its figures are
+those of ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF PASS gctx-skip: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Result
+------
+
+Attempt g is the release 1.1 layout (DEF SHA-256 4c9a1c22...), and run 15 is
+its release run from a clean checkout, which built the same layout to the
+byte. Every start cell kept its size and place, and the scan chains hold
+562 to 581 flops, within 3.4%.

@@ -149,3 +149,23 @@ the routing reserve. Area is standard-cell area.
      - 0
      - 6,081
      - `drain skip ECO <13-drain-skip-eco.rst>`_
+   * - 14
+     - 9bf699c
+     - release 1.1 ECO, whole sign-off of attempt g with ``--record``, SIGNOFF PASS
+     - +24.2
+     - 0
+     - +9.4
+     - not kept
+     - 0
+     - 6,046
+     - `drain skip ECO <13-drain-skip-eco.rst>`_
+   * - 15
+     - c16f4fa
+     - ``make skip-release`` from a clean checkout, SIGNOFF PASS under the release bars
+     - +24.2
+     - 0
+     - +9.4
+     - not kept
+     - 0 in 65 windows
+     - 6,046
+     - `release 1.1 <15-release-1.1.rst>`_
