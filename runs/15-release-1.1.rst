@@ -252,6 +252,18 @@ Not run
 -------
 
 DRC with other seeds was not run for release 1.1, so its DRC covers the 65
-windows of this run, against 158 for release 1.0. ``make signoff-1.0`` was
-not run again. The start check showed the rebuilt release 1.0 layout equal
-to the one that run 12 signed off.
+windows of this run, against 158 for release 1.0. The start check showed the
+rebuilt release 1.0 layout equal to the one that run 12 signed off.
+
+Release 1.0 on main
+-------------------
+
+Run 16 ran ``make signoff-1.0`` on main at commit d728927, in a working
+build whose release 1.0 stages were current by their checksums, so it rebuilt
+nothing and judged the release 1.0 layout again. It was not a clean
+checkout.
+
+::
+
+   SIGNOFF PASS gctx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-1.0: every check passed

@@ -169,3 +169,13 @@ the routing reserve. Area is standard-cell area.
      - 0 in 65 windows
      - 6,046
      - `release 1.1 <15-release-1.1.rst>`_
+   * - 16
+     - d728927
+     - ``make signoff-1.0`` on main, release 1.0 judged again, SIGNOFF PASS
+     - +23.1
+     - 0
+     - +9.9
+     - not kept
+     - 0
+     - 5,998
+     - `release 1.1 <15-release-1.1.rst>`_
