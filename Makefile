@@ -174,6 +174,9 @@ include flow/backend.mk
 # release 1.1, drain skip mask
 include eco/skip.mk
 
+# release 1.2, spare cells
+include eco/spare.mk
+
 # sign-off command, by group
 SIGNOFF_CONFIG := signoff/gctx.toml
 SIGNOFF_JOBS := 8
