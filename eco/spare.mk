@@ -31,5 +31,116 @@ spare-signoff-function: $(SPARE_SOURCES)/applied
 	signoff run $(SPARE_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/spare-function
 
+# the start: the release 1.1 layout, rebuilt from release 1.0 and the 1.1 ECO, held to its recorded DEF
+.PHONY: spare-start-check spare-plan spare-final
+
+spare-start-check: $(SKIP_BUILD)/final.def
+	python3 scripts/eco_start_check.py --def $< --record eco/skip.sha256
+
+# clusters and their sites, from the legalized release 1.1 layout
+SPARE_CONTENT := flow/spare_cells.txt
+
+spare-plan: $(SPARE_BUILD)/spare_cells.tcl
+
+$(SPARE_BUILD)/spare_cells.tcl: $(SKIP_BUILD)/final.def scripts/spare_plan.py $(SPARE_CONTENT)
+	@mkdir -p $(SPARE_BUILD)
+	python3 scripts/spare_plan.py --def $< $(SKIP_LEFS) --content $(SPARE_CONTENT) --max-distance 20 \
+	    --out $@ --report $(SPARE_BUILD)/spare_plan.rpt
+
+# the spares on a copy of the routed release 1.1 layout, every start cell locked and every other net held
+$(SPARE_BUILD)/spare.odb: export SPARE_CELLS = $(SPARE_BUILD)/spare_cells.tcl
+$(SPARE_BUILD)/spare.odb: $(SPARE_BUILD)/spare_cells.tcl $(SKIP_BUILD)/final.odb flow/spare.tcl flow/scan_trace.tcl \
+        $(BACKEND_SETUP)
+	$(call run_eco_stage,flow/spare.tcl,$(SKIP_BUILD)/final.odb,$(SPARE_BUILD))
+	@grep -h '^spare: ' $(SPARE_BUILD)/spare.log | grep -v ' on clknet\| chain ' || true
+
+# fill, final database, DEF and netlist, and the merged GDS
+spare-final: $(SPARE_BUILD)/final.gds
+
+$(SPARE_BUILD)/final.odb $(SPARE_BUILD)/final.def $(SPARE_BUILD)/final.v &: $(SPARE_BUILD)/spare.odb flow/finish.tcl \
+        $(BACKEND_SETUP)
+	$(call run_eco_stage,flow/finish.tcl,$(SPARE_BUILD)/spare.odb,$(SPARE_BUILD))
+
+$(SPARE_BUILD)/final.gds: $(SPARE_BUILD)/final.def flow/gds_merge.py
+	python3 flow/gds_merge.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SKIP_LEFS) \
+	    $(foreach flavor,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+	    --allow-empty 'fakeram*' --allow-empty 'fakeregfile*' --out $@ > $(SPARE_BUILD)/gds_merge.log 2>&1 \
+	    || { tail -5 $(SPARE_BUILD)/gds_merge.log; exit 1; }
+	@tail -1 $(SPARE_BUILD)/gds_merge.log
+
+# hand-off views of release 1.2, by the release 1.0 recipes on the spare layout
+SPARE_HANDOFF := $(BUILD)/handoff-1.2
+SPARE_KEEP := $(addprefix -o ,$(addprefix $(SPARE_BUILD)/,final.odb final.def final.v final.gds final.stamp))
+
+.PHONY: spare-handoff spare-pictures spare-own-checks spare-eco-check spare-eqcheck spare-signoff spare-release \
+    spare-record spare-ci spare-drc-seeds
+
+spare-handoff: $(SPARE_BUILD)/final.gds
+	$(MAKE) --no-print-directory handoff FLOW_BUILD=$(SPARE_BUILD) HANDOFF=$(SPARE_HANDOFF) \
+	    HANDOFF_WORK=$(SPARE_HANDOFF)_work $(SPARE_KEEP)
+	$(MAKE) --no-print-directory spare-list
+
+spare-pictures: $(SPARE_BUILD)/final.gds
+	$(MAKE) --no-print-directory layout-pictures FLOW_BUILD=$(SPARE_BUILD) $(SPARE_KEEP)
+
+# own checks on the spare layout, with the release 1.1 RTL
+spare-own-checks: $(SPARE_BUILD)/final.gds
+	$(MAKE) --no-print-directory own-checks RTL_FILES="$(SPARE_RTL)" CHECK_NETLIST=$(SPARE_BUILD)/final.v \
+	    CHECK_DEF=$(SPARE_BUILD)/final.def CHECK_SYNTH_NETLIST=$(SKIP_BUILD)/synth/gctx.v \
+	    CHECK_CHAINS=$(SPARE_BUILD)/scan_chains.txt CHECK_BUILD=$(BUILD)/checks-1.2
+
+# power grid and abstract of the spare layout against those of release 1.1
+spare-eco-check: $(SPARE_BUILD)/final.def
+	$(ECO_CHECK) --start-def $(SKIP_BUILD)/final.def --def $(SPARE_BUILD)/final.def \
+	    --start-lef $(SKIP_HANDOFF)/gctx.lef --lef $(SPARE_HANDOFF)/gctx.lef
+
+# equivalence of the spare netlist with the release 1.1 RTL, by the team's checker
+spare-eqcheck: $(SPARE_BUILD)/final.v
+	$(call run_eco_equivalence,$(SPARE_BUILD)/final.v,$(SPARE_RTL),$(SKIP_BUILD)/synth/stages,$(realpath $(SPARE_BUILD))/eqcheck)
+
+# release 1.2 sign-off: the start rebuilt and held to release 1.1, the spare stage, the views, the
+# command and the own checks, each run even after another has failed
+spare-signoff: spare-final spare-handoff spare-pictures
+	@status=0; \
+	$(MAKE) --no-print-directory skip-start-check || status=1; \
+	$(MAKE) --no-print-directory spare-start-check || status=1; \
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(WORST_PATHS) $(SIGNOFF_OUT)/gctx-spare --out $(SPARE_BUILD)/worst_paths.rst || status=1; \
+	$(MAKE) --no-print-directory clock-report FLOW_BUILD=$(SPARE_BUILD) $(SPARE_KEEP) || status=1; \
+	$(MAKE) --no-print-directory spare-check || status=1; \
+	$(MAKE) --no-print-directory skip-handoff || status=1; \
+	$(MAKE) --no-print-directory spare-eco-check || status=1; \
+	$(MAKE) --no-print-directory spare-eqcheck || status=1; \
+	$(MAKE) --no-print-directory spare-own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "spare-signoff: some checks failed, see signoff/pending"; exit 1; fi; \
+	echo "spare-signoff: every check passed"
+
+# release 1.2 under the release bars, then DRC on the windows of more seeds for releases 1.1 and 1.2
+spare-release:
+	@status=0; \
+	$(MAKE) --no-print-directory spare-signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory spare-drc-seeds || status=1; \
+	if [ $$status -ne 0 ]; then echo "spare-release: some checks failed"; exit 1; fi; \
+	echo "spare-release: every check passed"
+
+# the sign-off command's figures of the release 1.2 layout, written to runs/signoff.csv
+spare-record: $(SPARE_BUILD)/final.gds
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+# DRC of the release 1.1 and 1.2 layouts on the windows of more seeds, counted over all runs
+spare-drc-seeds: $(SKIP_BUILD)/final.gds $(SPARE_BUILD)/final.gds
+	@status=0; for seed in $(DRC_SEEDS); do \
+	    signoff run $(SKIP_CONFIG) --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
+	        --out $(SIGNOFF_OUT)/skip_drc_seed$$seed || status=1; \
+	    signoff run $(SPARE_CONFIG) --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
+	        --out $(SIGNOFF_OUT)/spare_drc_seed$$seed || status=1; \
+	done; \
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(SKIP_BUILD)/final.def $(SIGNOFF_OUT)/gctx-skip \
+	    $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/skip_drc_seed$(seed)) || status=1; \
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(SPARE_BUILD)/final.def $(SIGNOFF_OUT)/gctx-spare \
+	    $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/spare_drc_seed$(seed)) || status=1; \
+	exit $$status
+
 endif
 endif
