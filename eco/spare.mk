@@ -4,6 +4,7 @@ SPARE_BUILD := $(BUILD)/spare
 SPARE_SOURCES := $(SPARE_BUILD)/src
 SPARE_PATCHES := eco/tb-1.2.patch
 SPARE_CONFIG := signoff/gctx-spare.toml
+SPARE_CONTENT := flow/spare_cells.txt
 SPARE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/spare-design.json"))["files"]))')
 
 ifneq ($(FLOW_BUILD),$(SPARE_BUILD))
@@ -30,6 +31,32 @@ $(SPARE_SOURCES)/applied: $(SPARE_BUILD)/sources.stamp
 spare-signoff-function: $(SPARE_SOURCES)/applied
 	signoff run $(SPARE_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/spare-function
+
+# spare share, cluster content and reach on the release 1.2 layout
+SPARE_MIN_SHARE := 0.018
+SPARE_MAX_SHARE := 0.025
+SPARE_MAX_DISTANCE := 20
+SPARE_CHECK = python3 scripts/spare_check.py --lef $(CHECK_LEFS) --content $(SPARE_CONTENT) \
+    --min-share $(SPARE_MIN_SHARE) --max-share $(SPARE_MAX_SHARE) --max-distance $(SPARE_MAX_DISTANCE)
+
+.PHONY: spare-check spare-check-bad spare-check-moved-bad
+
+spare-check: $(SPARE_BUILD)/final.def
+	$(SPARE_CHECK) --def $<
+
+# The release 1.0 layout holds no spare cells.
+spare-check-bad: $(FLOW_BUILD)/placed.odb
+	$(call expect_failure,$(SPARE_CHECK) --def $(FLOW_BUILD)/placed.def,spare-check-bad)
+
+# The spare cells of the west quarter are moved half a die width east, so the west edge is left
+# beyond reach while the share and the clusters stay as they were.
+spare-check-moved-bad: $(SPARE_BUILD)/final.def
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    width = int(re.search(r"^DIEAREA \( -?\d+ -?\d+ \) \( (\d+)", text, re.M).group(1)); \
+	    shift = lambda match: match.group(1) + str(int(match.group(2)) + (width // 2 if int(match.group(2)) < width // 4 else 0)); \
+	    open(sys.argv[2], "w").write(re.sub(r"^(\s*- spare_\S+ \S+ .*?\b(?:PLACED|FIXED) \( )(\d+)", shift, text, flags=re.M))' \
+	    $< $(SPARE_BUILD)/moved_bad.def
+	$(call expect_failure,$(SPARE_CHECK) --def $(SPARE_BUILD)/moved_bad.def,spare-check-moved-bad)
 
 endif
 endif
