@@ -4,6 +4,7 @@ SPARE_BUILD := $(BUILD)/spare
 SPARE_SOURCES := $(SPARE_BUILD)/src
 SPARE_PATCHES := eco/tb-1.2.patch
 SPARE_CONFIG := signoff/gctx-spare.toml
+SPARE_HANDOFF := $(BUILD)/handoff-1.2
 SPARE_CONTENT := flow/spare_cells.txt
 SPARE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/spare-design.json"))["files"]))')
 
@@ -39,7 +40,7 @@ SPARE_MAX_DISTANCE := 20
 SPARE_CHECK = python3 scripts/spare_check.py --lef $(CHECK_LEFS) --content $(SPARE_CONTENT) \
     --min-share $(SPARE_MIN_SHARE) --max-share $(SPARE_MAX_SHARE) --max-distance $(SPARE_MAX_DISTANCE)
 
-.PHONY: spare-check spare-check-bad spare-check-moved-bad
+.PHONY: spare-check spare-check-bad spare-check-moved-bad spare-list
 
 spare-check: $(SPARE_BUILD)/final.def
 	$(SPARE_CHECK) --def $<
@@ -57,6 +58,12 @@ spare-check-moved-bad: $(SPARE_BUILD)/final.def
 	    open(sys.argv[2], "w").write(re.sub(r"^(\s*- spare_\S+ \S+ .*?\b(?:PLACED|FIXED) \( )(\d+)", shift, text, flags=re.M))' \
 	    $< $(SPARE_BUILD)/moved_bad.def
 	$(call expect_failure,$(SPARE_CHECK) --def $(SPARE_BUILD)/moved_bad.def,spare-check-moved-bad)
+
+# spare cell list for the metal-only ECO
+spare-list: $(SPARE_HANDOFF)/gctx_spare_cells.csv
+
+$(SPARE_HANDOFF)/gctx_spare_cells.csv: $(SPARE_BUILD)/final.def $(SPARE_CONTENT) scripts/spare_list.py
+	python3 scripts/spare_list.py --def $< --content $(SPARE_CONTENT) --out $@
 
 endif
 endif
