@@ -4,6 +4,8 @@ SPARE_BUILD := $(BUILD)/spare
 SPARE_SOURCES := $(SPARE_BUILD)/src
 SPARE_PATCHES := eco/tb-1.2.patch
 SPARE_CONFIG := signoff/gctx-spare.toml
+SPARE_HANDOFF := $(BUILD)/handoff-1.2
+SPARE_CONTENT := flow/spare_cells.txt
 SPARE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/spare-design.json"))["files"]))')
 
 ifneq ($(FLOW_BUILD),$(SPARE_BUILD))
@@ -38,8 +40,6 @@ spare-start-check: $(SKIP_BUILD)/final.def
 	python3 scripts/eco_start_check.py --def $< --record eco/skip.sha256
 
 # clusters and their sites, from the legalized release 1.1 layout
-SPARE_CONTENT := flow/spare_cells.txt
-
 spare-plan: $(SPARE_BUILD)/spare_cells.tcl
 
 $(SPARE_BUILD)/spare_cells.tcl: $(SKIP_BUILD)/final.def scripts/spare_plan.py $(SPARE_CONTENT)
@@ -70,7 +70,6 @@ $(SPARE_BUILD)/final.gds: $(SPARE_BUILD)/final.def flow/gds_merge.py
 	@tail -1 $(SPARE_BUILD)/gds_merge.log
 
 # hand-off views of release 1.2, by the release 1.0 recipes on the spare layout
-SPARE_HANDOFF := $(BUILD)/handoff-1.2
 SPARE_KEEP := $(addprefix -o ,$(addprefix $(SPARE_BUILD)/,final.odb final.def final.v final.gds final.stamp))
 
 .PHONY: spare-handoff spare-pictures spare-own-checks spare-eco-check spare-eqcheck spare-signoff spare-release \
@@ -141,6 +140,37 @@ spare-drc-seeds: $(SKIP_BUILD)/final.gds $(SPARE_BUILD)/final.gds
 	$(PYTHON_EXE) scripts/drc_windows.py --def $(SPARE_BUILD)/final.def $(SIGNOFF_OUT)/gctx-spare \
 	    $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/spare_drc_seed$(seed)) || status=1; \
 	exit $$status
+# spare share, cluster content and reach on the release 1.2 layout
+SPARE_MIN_SHARE := 0.018
+SPARE_MAX_SHARE := 0.025
+SPARE_MAX_DISTANCE := 20
+SPARE_CHECK = python3 scripts/spare_check.py --lef $(CHECK_LEFS) --content $(SPARE_CONTENT) \
+    --min-share $(SPARE_MIN_SHARE) --max-share $(SPARE_MAX_SHARE) --max-distance $(SPARE_MAX_DISTANCE)
+
+.PHONY: spare-check spare-check-bad spare-check-moved-bad spare-list
+
+spare-check: $(SPARE_BUILD)/final.def
+	$(SPARE_CHECK) --def $<
+
+# The release 1.0 layout holds no spare cells.
+spare-check-bad: $(FLOW_BUILD)/placed.odb
+	$(call expect_failure,$(SPARE_CHECK) --def $(FLOW_BUILD)/placed.def,spare-check-bad)
+
+# The spare cells of the west quarter are moved half a die width east, so the west edge is left
+# beyond reach while the share and the clusters stay as they were.
+spare-check-moved-bad: $(SPARE_BUILD)/final.def
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    width = int(re.search(r"^DIEAREA \( -?\d+ -?\d+ \) \( (\d+)", text, re.M).group(1)); \
+	    shift = lambda match: match.group(1) + str(int(match.group(2)) + (width // 2 if int(match.group(2)) < width // 4 else 0)); \
+	    open(sys.argv[2], "w").write(re.sub(r"^(\s*- spare_\S+ \S+ .*?\b(?:PLACED|FIXED) \( )(\d+)", shift, text, flags=re.M))' \
+	    $< $(SPARE_BUILD)/moved_bad.def
+	$(call expect_failure,$(SPARE_CHECK) --def $(SPARE_BUILD)/moved_bad.def,spare-check-moved-bad)
+
+# spare cell list for the metal-only ECO
+spare-list: $(SPARE_HANDOFF)/gctx_spare_cells.csv
+
+$(SPARE_HANDOFF)/gctx_spare_cells.csv: $(SPARE_BUILD)/final.def $(SPARE_CONTENT) scripts/spare_list.py
+	python3 scripts/spare_list.py --def $< --content $(SPARE_CONTENT) --out $@
 
 endif
 endif
