@@ -503,8 +503,11 @@ Resets
 Each reset is asserted asynchronously at its pin, synchronized to `clk`
 inside the block and applied synchronously. Hold each reset low for at
 least 4 cycles of `clk`. The main domain is in reset (its readies low) from
-the sixth rising edge of `clk` after `rst_n` falls at the latest, and the
-control domain from the eighth after `ctl_rst_n` falls. The readies of a port leave their reset one
+the sixth rising edge of `clk` after `rst_n` falls at the latest. The
+control domain is in reset from the second rising edge of `clk_ctl` after
+`ctl_rst_n` falls, which is the third or the fourth rising edge of `clk`.
+From that edge on the AXI4-Lite readies are low, and before it they behave
+as outside reset. The readies of a port leave their reset one
 cycle of the port's clock after the logic behind them, and take it one
 cycle before, so that no port accepts a transfer while the logic behind it
 is in reset. For the AXI4-Lite port that cycle is a `clk_ctl` cycle.
