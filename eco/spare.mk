@@ -28,6 +28,14 @@ $(SPARE_SOURCES)/applied: $(SPARE_BUILD)/sources.stamp
 	done
 	@touch $@
 
+# every bench run of release 1.2 in the four-state simulator
+# The patched bench folder goes first on the include path, ahead of the release 1.0 bench's.
+.PHONY: spare-bench
+spare-bench: $(SPARE_SOURCES)/applied
+	$(MAKE) --no-print-directory bench TB_BUILD=$(SPARE_BUILD)/tb RTL_FILES="$(SPARE_RTL)" \
+	    BENCH_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("eco/spare-design.json"))["bench"]["files"]))')" \
+	    TB_RUNS=$(SPARE_SOURCES)/tb/runs.txt SIM_RUN="$(SIM_RUN) -I $(SPARE_SOURCES)/tb"
+
 # function checks of release 1.2, as continuous integration runs them
 spare-signoff-function: $(SPARE_SOURCES)/applied
 	signoff run $(SPARE_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \

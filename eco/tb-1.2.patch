@@ -1,6 +1,6 @@
 diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
---- a/tb/gctx_tb.sv	2026-12-21 06:43:40.045037019 +0000
-+++ b/tb/gctx_tb.sv	2026-12-21 06:43:40.049202586 +0000
+--- a/tb/gctx_tb.sv
++++ b/tb/gctx_tb.sv
 @@ -230,6 +230,26 @@
    int unjudged_edges = 0;
    int unsure_edges = 0;
@@ -329,8 +329,8 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
        if (!restore_needs_drain)
          restore_apply_due = 1;
 diff -ruN a/tb/gctx_tb_axi.sv b/tb/gctx_tb_axi.sv
---- a/tb/gctx_tb_axi.sv	2026-12-21 06:43:40.044265930 +0000
-+++ b/tb/gctx_tb_axi.sv	2026-12-21 06:43:40.049145739 +0000
+--- a/tb/gctx_tb_axi.sv
++++ b/tb/gctx_tb_axi.sv
 @@ -154,6 +154,85 @@
        writes_outstanding--;
    endtask
@@ -418,9 +418,31 @@ diff -ruN a/tb/gctx_tb_axi.sv b/tb/gctx_tb_axi.sv
                        output bit lost);
      bit address_done;
 diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
---- a/tb/gctx_tb_tests.svh	2026-12-21 06:43:40.044482133 +0000
-+++ b/tb/gctx_tb_tests.svh	2026-12-21 06:43:40.048759126 +0000
-@@ -1326,6 +1326,55 @@
+--- a/tb/gctx_tb_tests.svh
++++ b/tb/gctx_tb_tests.svh
+@@ -1047,6 +1047,7 @@
+       int accepted;
+       int accepted_before;
+       int singles [$];
++      int row_group;
+       program_full_map();
+       push_random_writes(300);
+       wait_intake();
+@@ -1285,8 +1286,11 @@
+       note("SAVE with the requests held while the intake streams writes");
+       clear();
+       singles = {};
+-      for (int row = 2; row < 64; row++)
+-        singles.push_back(row * 64 + 16 * random.below(4) + random.below(BANKS));
++      // One draw a statement: simulators evaluate the operands of one expression in different orders.
++      for (int row = 2; row < 64; row++) begin
++        row_group = random.below(4);
++        singles.push_back(row * 64 + 16 * row_group + random.below(BANKS));
++      end
+       foreach (singles[k])
+         push_random(full_address(singles[k]));
+       wait_intake();
+@@ -1326,6 +1330,55 @@
        check_idle();
      endtask
  
@@ -476,7 +498,7 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
      // Save a few new registers and restore the record under the current mask.
      task automatic skip_round(input bit [39:0] base, input int count);
        push_random_writes(count);
-@@ -1455,7 +1504,7 @@
+@@ -1455,7 +1508,7 @@
  
        // The command is taken before its response, and the wait ends at the 1,024th check after it.
        drain_allowed = 0;
@@ -485,7 +507,29 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
        command(COMMAND_SAVE);
        skip_taken();
        response = u_axi.write_response_cycle;
-@@ -1877,6 +1926,56 @@
+@@ -1490,6 +1543,7 @@
+       int edges;
+       int singles [$];
+       int accepted_before;
++      int row_group;
+       program_full_map();
+ 
+       // fields, byte strobes and address bits 1:0
+@@ -1597,8 +1651,11 @@
+       // from four single-register groups.
+       note("SAVE with every stage skipped while the intake streams writes");
+       singles = {};
+-      for (int row = 2; row < 64; row++)
+-        singles.push_back(row * 64 + 16 * random.below(4) + random.below(BANKS));
++      // One draw a statement: simulators evaluate the operands of one expression in different orders.
++      for (int row = 2; row < 64; row++) begin
++        row_group = random.below(4);
++        singles.push_back(row * 64 + 16 * row_group + random.below(BANKS));
++      end
+       foreach (singles[k])
+         push_random(full_address(singles[k]));
+       wait_intake();
+@@ -1877,6 +1934,56 @@
        end_restore();
        clear_errors(ERROR_COMMAND);
  
@@ -542,3 +586,27 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
        // An acknowledge that rises early on a drained stage that DRAIN_SKIP names after the
        // command is not judged. Its fall while the request is high is.
        note("early acknowledge of stage 9, named in DRAIN_SKIP after the command");
+@@ -1927,6 +2034,8 @@
+     // Masks come from a source of their own, so the steps draw what they drew before masks.
+     task automatic draw_skip(random_source masks);
+       bit [11:0] mask;
++      bit level;
++      bit toggle;
+       case (masks.below(6))
+         0: mask = 0;
+         1: mask = SKIP_ALL;
+@@ -1948,8 +2057,12 @@
+ 
+       // gate some skipped stages, clamped or toggling
+       for (int stage = 0; stage < STAGES; stage++)
+-        if (mask[stage] && masks.chance(30))
+-          u_downstream.gate(stage, masks.chance(50), masks.chance(50));
++        if (mask[stage] && masks.chance(30)) begin
++          // One draw a statement: simulators evaluate the arguments of one call in different orders.
++          level = masks.chance(50);
++          toggle = masks.chance(50);
++          u_downstream.gate(stage, level, toggle);
++        end
+     endtask
+ 
+     // After ctl_rst_n the held mask differs from DRAIN_SKIP: write it again, or release.

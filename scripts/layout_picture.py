@@ -44,6 +44,7 @@ INTERFACES = [
 POWER_PINS = {"VDD", "VSS"}
 
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
+SPARE = re.compile(r"^spare_(\d+)_")
 VIA_PREFIX = "VIA_"
 ROUTING_LAYERS = [
     ("M2", "#4e79a7"), ("M3", "#59a14f"), ("M4", "#e15759"),
@@ -59,6 +60,9 @@ MACRO_STYLE = {
 REGION_FILL = "#f7efdc"
 LOGIC_FILL = "#b3bac5"
 REGISTER_FILL = "#6f8fbf"
+SPARE_FILL = "#e0301e"
+SPARE_FRAME = "#7a1008"
+SPARE_GROWTH = 1.2
 ROUTED_CELL_FILL = "#eceef1"
 ROUTED_MACRO_FRAME = "#101010"
 LABEL_COLOR = "#1a1a1a"
@@ -187,6 +191,7 @@ def macro_group(name):
 def collect_instances(layout, masters):
     top = layout.top_cell()
     macros, cells, registers, strays = [], [], [], []
+    spares = {}
     skipped = 0
     for instance in top.each_inst():
         master = instance.cell.name
@@ -204,6 +209,9 @@ def collect_instances(layout, masters):
                 strays.append(f"{name} ({master})")
             else:
                 macros.append((group[0], group[1], box))
+        elif kind == "CORE" and SPARE.match(instance.property(1) or ""):
+            cluster = SPARE.match(instance.property(1))[1]
+            spares[cluster] = spares.get(cluster, db.Box()) + box
         elif kind == "CORE":
             (registers if REGISTER.match(master) else cells).append(box)
         else:
@@ -224,7 +232,7 @@ def collect_instances(layout, masters):
         problems.append("macro in no group: " + ", ".join(strays))
     if problems:
         raise PictureError("; ".join(problems))
-    return macros, cells, registers, skipped
+    return macros, cells, registers, skipped, list(spares.values())
 
 
 def collect_pins(layout, die):
@@ -367,7 +375,7 @@ def draw_legend(canvas, entries, left, middle, label_layer):
         x += size.width() + um(5.0)
 
 
-def draw(die, core, macros, cells, registers, pins, regions, routing):
+def draw(die, core, macros, cells, registers, pins, regions, routing, spares):
     canvas = Canvas()
     routed = routing is not None
 
@@ -383,6 +391,7 @@ def draw(die, core, macros, cells, registers, pins, regions, routing):
     macro_frame = {group: canvas.layer(f"{group} frame", frame=ROUTED_MACRO_FRAME if routed else frame,
                                        width=3 if routed else 2)
                    for group, (_, frame) in MACRO_STYLE.items()}
+    spare_layer = canvas.layer("spare clusters", fill=SPARE_FILL, frame=SPARE_FRAME)
     halo_layer = canvas.layer("halo", fill="#ffffff")
     label_layer = canvas.layer("labels", fill=LABEL_COLOR)
     pin_layers = {name: canvas.layer(f"{name} pins", fill=color) for name, _, color in INTERFACES}
@@ -398,6 +407,10 @@ def draw(die, core, macros, cells, registers, pins, regions, routing):
         shapes = canvas.top.shapes(layer)
         for box in boxes:
             shapes.insert(box)
+
+    # mark the spare clusters, each grown so that it shows at this scale
+    for box in spares:
+        canvas.add(spare_layer, db.Region(box.enlarged(um(SPARE_GROWTH), um(SPARE_GROWTH))))
 
     # draw the routing by layer
     for name, region in (routing or {}).items():
@@ -415,6 +428,8 @@ def draw(die, core, macros, cells, registers, pins, regions, routing):
         entries = [(name, wire_layers[name]) for name, _ in ROUTING_LAYERS]
     else:
         entries = [("logic cells", cell_layer), ("registers", register_layer), ("tile regions", region_layer)]
+    if spares:
+        entries.append(("spare clusters", spare_layer))
     legend_middle = die.bottom - um(PIN_LENGTH + 3.0 + TEXT_HEIGHT + LEGEND_HEIGHT / 2)
     draw_legend(canvas, entries, die.left, legend_middle, label_layer)
     return canvas
@@ -481,12 +496,12 @@ def main():
         if abs(layout.dbu - DBU) > 1e-9:
             raise PictureError(f"DEF database unit is {layout.dbu} um, expected {DBU}")
 
-        macros, cells, registers, skipped = collect_instances(layout, masters)
+        macros, cells, registers, skipped, spares = collect_instances(layout, masters)
         say(f"{len(macros)} macros in {len({group for _, group, _ in macros})} kinds, "
             f"{len(cells) + len(registers)} standard cells ({len(registers)} registers), "
             f"{skipped} fill and tap cells left out")
         pins = collect_pins(layout, die)
-        say(f"{len(pins)} signal pins")
+        say(f"{len(pins)} signal pins, {len(spares)} spare clusters")
 
         regions = db.Region()
         for layer in layout.layer_indexes():
@@ -506,7 +521,7 @@ def main():
                 raise PictureError("no routing on " + ", ".join(missing))
             say("routing shapes: " + ", ".join(f"{name} {routing[name].count()}" for name, _ in ROUTING_LAYERS))
 
-        canvas = draw(die, core, macros, cells, registers, pins, regions, routing)
+        canvas = draw(die, core, macros, cells, registers, pins, regions, routing, spares)
         target = db.DBox(die.enlarged(um(MARGIN), um(MARGIN))) * DBU
         target.bottom -= LEGEND_HEIGHT + 2.0
         width = arguments.width or (1600 if arguments.routed else 1200)

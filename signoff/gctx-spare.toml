@@ -5,7 +5,7 @@ design = "eco/spare-design.json"
 name = "gctx-spare"
 
 [files]
-synth = "build/spare/synth/gctx.v"
+synth = "build/skip/synth/gctx.v"
 def = "build/spare/final.def"
 gds = "build/spare/final.gds"
 
@@ -69,3 +69,28 @@ start = "build/skip/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["spare_*"]
 reason = "the spare cells are new: their flops are new sinks of the clock leaves and new links of the scan chains, and their logic is tied off"
+
+# size of the change, set from the plan of 83 clusters of 14 cells before the first run: the
+# spares and their tie cells alone, with no timing repair, and at most five nets a cluster
+# (its tie net, the new scan link, the scan link it cuts into, the clock leaf and the scan
+# enable net that its flop joins)
+[[goal]]
+figure = "cells_added"
+min = 1162
+max = 1162
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 415
