@@ -28,7 +28,15 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
    // block activity known to the bench
    bit command_running = 0;
    int map_busy = 0;
-@@ -433,6 +453,16 @@
+@@ -327,6 +347,7 @@
+     high_ns = period_ns / 2.0;
+     low_ns = period_ns - high_ns;
+     sample_delay_ns = low_ns / 2.0;
++    drive_delay_ns = sample_delay_ns / 2.0;
+     forever begin
+       #(low_ns);
+       clk = 1;
+@@ -433,6 +454,16 @@
      if (ctl_low_run >= 9 && (axi_awready || axi_wready || axi_arready))
        fail("an AXI4-Lite ready is high while ctl_rst_n is asserted");
  
@@ -45,7 +53,7 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
      // The intake ready takes the reset a cycle before the logic behind it, seen here
      // as the first sample in which held drain requests have dropped.
      if (main_low_run == 1) begin
-@@ -503,6 +533,7 @@
+@@ -503,6 +534,7 @@
      if (trace)
        trace_cycle();
  
@@ -53,7 +61,7 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
      monitor_drain();
      monitor_intake();
      monitor_save();
-@@ -548,6 +579,89 @@
+@@ -548,6 +580,89 @@
        note($sformatf("trace AXI read data 0x%08h response %0d", axi_rdata, axi_rresp));
    endfunction
  
@@ -143,7 +151,7 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
    task automatic monitor_drain();
      bit [11:0] rose = drain_req & ~req_previous;
      bit [11:0] fell = ~drain_req & req_previous;
-@@ -604,9 +718,9 @@
+@@ -604,9 +719,9 @@
        end
  
      // Protocol errors that the block must record. A rise while the request is low is not
@@ -155,7 +163,7 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
          if (skip_certain[i])
            unjudged_edges++;
          else if (skip_possible[i]) begin
-@@ -614,11 +728,13 @@
+@@ -614,11 +729,13 @@
            uncertain_errors |= ERROR_DRAIN_PROTOCOL;
          end
          else
@@ -171,7 +179,7 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
  
      // The next request rises at the second edge after the one that sampled the
      // acknowledge, so it shows in the sample after that edge.
-@@ -657,8 +773,13 @@
+@@ -657,8 +774,13 @@
      end
    endtask
  
@@ -187,7 +195,7 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
        uncertain_errors |= ERROR_DRAIN_PROTOCOL;
        return;
      end
-@@ -867,6 +988,9 @@
+@@ -867,6 +989,9 @@
        $display("FIGURE save_start_cycles %0d", save_start_worst);
      if (save_start_exempt > 0)
        note($sformatf("%0d save starts not judged because of a page map access", save_start_exempt));
@@ -197,7 +205,7 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
      if (error_count == 0) begin
        note($sformatf("test %s passed", test_name));
        $display("BENCH PASS");
-@@ -1022,18 +1146,37 @@
+@@ -1022,18 +1147,37 @@
        axi_write(ADDR_CTRL, bits);
      endtask
  
@@ -240,7 +248,7 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
      endtask
  
      // Wait out the change, so that a caller can gate a stage at once.
-@@ -1043,9 +1186,9 @@
+@@ -1043,9 +1187,9 @@
      endtask
  
      // A SAVE or RESTORE takes the register copy as its command copy.
@@ -253,7 +261,7 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
        copy_settled_from = cycle + 1000000;
      endfunction
  
-@@ -1223,14 +1366,18 @@
+@@ -1223,14 +1367,18 @@
      // Commands
      // ---------------------------------------------------------------------------
  
@@ -275,7 +283,7 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
        save_start_cycle = cycle;
        save_base = {base[39:5], 5'b0};
        save_index = 0;
-@@ -1244,8 +1391,11 @@
+@@ -1244,8 +1392,11 @@
        save_map_access = 0;
        drain_allowed = save_needs_drain;
        command_running = 1;
@@ -289,7 +297,7 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
        skip_taken();
  
        // With the requests held, the save starts at the edge that takes the CTRL write, the edge
-@@ -1310,8 +1460,11 @@
+@@ -1310,8 +1461,11 @@
        end_save();
      endtask
  
@@ -302,7 +310,7 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
        if (write_length)
          set_restore_length(length);
        restore_beats = {};
-@@ -1324,9 +1477,9 @@
+@@ -1324,9 +1478,9 @@
        restore_active = 1;
        restore_applied = 0;
        restore_apply_due = 0;
@@ -314,7 +322,7 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
        restore_start_cycle = cycle;
        replay_expected = {};
        replay_count = 0;
-@@ -1341,8 +1494,11 @@
+@@ -1341,8 +1495,11 @@
        command_running = 1;
        if (length == 0)
          release_allowed = 1;
@@ -331,7 +339,25 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
 diff -ruN a/tb/gctx_tb_axi.sv b/tb/gctx_tb_axi.sv
 --- a/tb/gctx_tb_axi.sv
 +++ b/tb/gctx_tb_axi.sv
-@@ -154,6 +154,85 @@
+@@ -58,7 +58,8 @@
+   endfunction
+ 
+   // drop every channel while the port is in reset
+-  always @(negedge clk)
++  always @(negedge clk) begin
++    #(drive_delay_ns);
+     if (!ctl_rst_n) begin
+       axi_awvalid = 0;
+       axi_wvalid = 0;
+@@ -68,6 +69,7 @@
+       writes_outstanding = 0;
+       reads_outstanding = 0;
+     end
++  end
+ 
+   // Inputs change only at a negedge in the first half of a clk_ctl period and are
+   // judged at the negedge before the next clk_ctl edge, so they stay stable across it.
+@@ -154,6 +156,85 @@
        writes_outstanding--;
    endtask
  
@@ -417,6 +443,64 @@ diff -ruN a/tb/gctx_tb_axi.sv b/tb/gctx_tb_axi.sv
    task automatic read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] response,
                        output bit lost);
      bit address_done;
+@@ -197,6 +278,8 @@
+       if (axi_rvalid && axi_rready) begin
+         if (!address_done)
+           fail($sformatf("AXI read data for 0x%03h before its address was taken", address));
++        if ($isunknown({axi_rdata, axi_rresp}))
++          fail($sformatf("AXI read of 0x%03h returns 0x%08h, response %b", address, axi_rdata, axi_rresp));
+         data_done = 1;
+         data = axi_rdata;
+         response = axi_rresp;
+diff -ruN a/tb/gctx_tb_downstream.sv b/tb/gctx_tb_downstream.sv
+--- a/tb/gctx_tb_downstream.sv
++++ b/tb/gctx_tb_downstream.sv
+@@ -57,6 +57,8 @@
+   endfunction
+ 
+   always @(negedge clk) begin
++    #(drive_delay_ns);
++
+     // turn the toggling gate levels over
+     toggle_count++;
+     if (toggle_count >= toggle_period) begin
+diff -ruN a/tb/gctx_tb_intake.sv b/tb/gctx_tb_intake.sv
+--- a/tb/gctx_tb_intake.sv
++++ b/tb/gctx_tb_intake.sv
+@@ -37,6 +37,7 @@
+ 
+   // A write stays offered, unchanged, until it is taken.
+   always @(negedge clk) begin
++    #(drive_delay_ns);
+     if (taken) begin
+       reg_in_valid = 0;
+       void'(pending.pop_front());
+diff -ruN a/tb/gctx_tb_memory.sv b/tb/gctx_tb_memory.sv
+--- a/tb/gctx_tb_memory.sv
++++ b/tb/gctx_tb_memory.sv
+@@ -65,6 +65,8 @@
+   endfunction
+ 
+   always @(negedge clk) begin
++    #(drive_delay_ns);
++
+     // forget the requests when the whole chip is reset
+     if (!rst_n && !ctl_rst_n) begin
+       request_address.delete();
+diff -ruN a/tb/gctx_tb_pkg.sv b/tb/gctx_tb_pkg.sv
+--- a/tb/gctx_tb_pkg.sv
++++ b/tb/gctx_tb_pkg.sv
+@@ -100,6 +100,10 @@
+   longint cycle = 0;
+   int kind_count [string];
+ 
++  // Drivers act this long after each falling edge. A test step also runs at the edge, and the
++  // order of the two would otherwise be left to the simulator.
++  realtime drive_delay_ns = 0.1;
++
+   // Print the first three failures of each kind, a kind being the message without its numbers.
+   function automatic string failure_kind(string message);
+     string kind = "";
 diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
 --- a/tb/gctx_tb_tests.svh
 +++ b/tb/gctx_tb_tests.svh
@@ -442,7 +526,7 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
        foreach (singles[k])
          push_random(full_address(singles[k]));
        wait_intake();
-@@ -1326,6 +1330,55 @@
+@@ -1326,6 +1330,78 @@
        check_idle();
      endtask
  
@@ -495,10 +579,33 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
 +      cycles(4);
 +    endtask
 +
++    // Pulse each acknowledge once while idle, before the first command after a reset, and read ERROR
++    // after each pulse. No command has loaded the command copy of the mask yet, and that copy has no
++    // reset, so only DRAIN_SKIP may exempt an edge.
++    task automatic pulses_before_command(input string when);
++      bit [11:0] mask = skip_register;
++      note($sformatf("acknowledge pulses while idle %s, DRAIN_SKIP 0x%03h, no command taken", when, mask));
++      clear_errors();
++      for (int stage = 0; stage < STAGES; stage++) begin
++        // raise the acknowledge for two cycles
++        u_downstream.gate(stage, 1, 0);
++        cycles(2);
++        u_downstream.gate(stage, 0, 0);
++        cycles(8);
++        u_downstream.ungate(stage);
++
++        // read the flag of that single edge
++        read_expect(ADDR_ERROR, mask[stage] ? 32'h0 : ERROR_DRAIN_PROTOCOL,
++                    $sformatf("ERROR after a pulse of drain_ack[%0d] %s under DRAIN_SKIP 0x%03h", stage, when, mask));
++        if (!mask[stage])
++          clear_errors(ERROR_DRAIN_PROTOCOL);
++      end
++    endtask
++
      // Save a few new registers and restore the record under the current mask.
      task automatic skip_round(input bit [39:0] base, input int count);
        push_random_writes(count);
-@@ -1455,7 +1508,7 @@
+@@ -1455,7 +1531,7 @@
  
        // The command is taken before its response, and the wait ends at the 1,024th check after it.
        drain_allowed = 0;
@@ -507,15 +614,51 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
        command(COMMAND_SAVE);
        skip_taken();
        response = u_axi.write_response_cycle;
-@@ -1490,6 +1543,7 @@
+@@ -1490,7 +1566,10 @@
        int edges;
        int singles [$];
        int accepted_before;
 +      int row_group;
++      string level;
        program_full_map();
++      pulses_before_command("after power-on");
  
        // fields, byte strobes and address bits 1:0
-@@ -1597,8 +1651,11 @@
+       note("DRAIN_SKIP fields and strobes");
+@@ -1534,14 +1613,17 @@
+       // rst_n alone keeps the mask, ctl_rst_n alone clears it
+       note("DRAIN_SKIP across rst_n and ctl_rst_n");
+       set_skip(12'hA5C);
++      pulses_before_command("with DRAIN_SKIP written");
+       assert_resets(1, 0, 8);
+       wait_idle();
+       read_expect(ADDR_DRAIN_SKIP, 32'h0000_0A5C, "DRAIN_SKIP after rst_n");
+       check_idle();
++      pulses_before_command("after rst_n");
+       assert_resets(0, 1, 8);
+       reset_control_model();
+       read_expect(ADDR_DRAIN_SKIP, 32'h0, "DRAIN_SKIP after ctl_rst_n");
+       check_idle();
++      pulses_before_command("after ctl_rst_n");
+ 
+       // no stage skipped
+       note("no stage skipped");
+@@ -1549,7 +1631,13 @@
+ 
+       // each stage skipped alone, with its acknowledge clamped high or low
+       for (int stage = 0; stage < STAGES; stage++) begin
+-        note($sformatf("stage %0d skipped, acknowledge clamped %s", stage, stage % 2 ? "high" : "low"));
++        // Pick the word in a statement, because some simulators pad a conditional of two string
++        // literals to the longer one.
++        if (stage % 2)
++          level = "high";
++        else
++          level = "low";
++        note($sformatf("stage %0d skipped, acknowledge clamped %s", stage, level));
+         set_skip(12'(1) << stage);
+         u_downstream.gate(stage, 1'(stage % 2), 0);
+         skip_round(base + 40'(stage + 1) * 40'h1_0000, 20);
+@@ -1597,8 +1685,11 @@
        // from four single-register groups.
        note("SAVE with every stage skipped while the intake streams writes");
        singles = {};
@@ -529,7 +672,7 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
        foreach (singles[k])
          push_random(full_address(singles[k]));
        wait_intake();
-@@ -1877,6 +1934,56 @@
+@@ -1877,6 +1968,56 @@
        end_restore();
        clear_errors(ERROR_COMMAND);
  
@@ -586,7 +729,7 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
        // An acknowledge that rises early on a drained stage that DRAIN_SKIP names after the
        // command is not judged. Its fall while the request is high is.
        note("early acknowledge of stage 9, named in DRAIN_SKIP after the command");
-@@ -1927,6 +2034,8 @@
+@@ -1927,6 +2068,8 @@
      // Masks come from a source of their own, so the steps draw what they drew before masks.
      task automatic draw_skip(random_source masks);
        bit [11:0] mask;
@@ -595,7 +738,7 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
        case (masks.below(6))
          0: mask = 0;
          1: mask = SKIP_ALL;
-@@ -1948,8 +2057,12 @@
+@@ -1948,8 +2091,12 @@
  
        // gate some skipped stages, clamped or toggling
        for (int stage = 0; stage < STAGES; stage++)
