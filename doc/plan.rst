@@ -691,3 +691,169 @@ cells are placed by timing with every start cell locked, the 35 new flops
 hang on existing clock leaves beside their sinks and join the scan chains
 there, and timing repair sizes and adds cells with the start cells held.
 Runs 13 to 15 give the figures.
+
+
+Release 1.2 change
+------------------
+
+Release 1.2 keeps the release 1.1 function and adds spare cells, so that a
+fault found after the base layers are made can be fixed in metal alone. The
+spares are added by a base-layer ECO on the release 1.1 layout, which make
+rebuilds from the release 1.0 layout and the 1.1 ECO and holds to the DEF of
+run 15 by its SHA-256 before the spare stage reads it. No start cell moves,
+and only the nets that the spares touch are routed again.
+
+Amount and clusters
+~~~~~~~~~~~~~~~~~~~
+
+The standard cells of release 1.1 cover 6,046.3 um2, fill and taps left out,
+so about 2% is 121 um2. A cluster must stand within 20 um of every
+standard-cell site, measured as the Manhattan distance from the site's
+centre to the centre of the farthest cell of the cluster, because a
+metal-only fix pays for wire in both directions. The clusters are derived
+from the legalized release 1.1 DEF by ``scripts/spare_plan.py``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Group
+     - Clusters
+   * - tile channels
+     - 16: two in each of the 8 pair channels, at a quarter and three
+       quarters of the channel's height, on the same frame sites in every
+       tile and mirrored in the east array. They join the tile's group,
+       because the channel's region keeps other cells out.
+   * - staggered grid
+     - 45: rows 17 um apart, with points 34 um apart along a row and every
+       second row offset by 17 um. The Manhattan covering radius of such a
+       grid is its row pitch, and 17 um leaves 1 um of margin and 2 um for
+       the spread of a cluster's cells. Points inside a tile region are
+       left out, and points on a macro move to the nearest free sites.
+   * - added at holes
+     - 22: where a grid cluster had moved off a macro or the die's edge, a
+       cluster was added at the farthest site until every site was served.
+
+The 83 clusters hold 1,162 cells and 115.0 um2, 1.90% of the start. The
+farthest site is 18.98 um from a whole cluster, at (135.03, 65.20) um.
+
+Cluster content
+~~~~~~~~~~~~~~~
+
+Each cluster holds the cell kinds that the release 1.1 ECO used, one of each
+row below. The 1.1 ECO added 380 cells in its functional patch and 179 in its
+timing repair, all RVT but one NAND2 of the patch and the repair's SLVT
+buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 12 12 36
+
+   * - Role
+     - Cell
+     - 1.1 patch
+     - 1.1 repair
+     - Reason
+   * - ``inv_a``, ``inv_b``
+     - ``INVx1_ASAP7_75t_R``
+     - 68
+     - 5
+     - the patch's most used cell, so two
+   * - ``inv_c``
+     - ``INVx2_ASAP7_75t_R``
+     - 0
+     - 1
+     - second inverter drive, for a longer wire
+   * - ``buf_a``
+     - ``BUFx2_ASAP7_75t_R``
+     - 0
+     - 12
+     - repair buffer
+   * - ``buf_b``
+     - ``BUFx3_ASAP7_75t_R``
+     - 0
+     - 31
+     - the repair's most used RVT buffer, second drive
+   * - ``nand``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0
+     - two-input NAND
+   * - ``nor``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 14
+     - 0
+     - two-input NOR
+   * - ``aoi``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 2
+     - 0
+     - AND-OR-invert
+   * - ``oai``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 4
+     - 0
+     - OR-AND-invert
+   * - ``ao``
+     - ``AO21x1_ASAP7_75t_R``
+     - 19
+     - 0
+     - the patch's most used two-level gate of three inputs
+   * - ``and``, ``or``
+     - ``AND2x2_ASAP7_75t_R``, ``OR2x2_ASAP7_75t_R``
+     - 21, 18
+     - 0
+     - non-inverting two-input gates, as the patch used them
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 35
+     - 0
+     - the block's scan flop (8,411 of its flops)
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 0
+     - 0
+     - ties the cluster's inputs low
+
+Every spare is RVT at its smallest drive, as the patch's logic was, so that
+a spare used later adds no SLVT cell against the 28% cap and little leakage
+while it waits. The patch also used 25 kinds of wider gates (``AO32x1`` 54
+times, ``OA211x2`` 16, ``AND5x1`` 15 and others), which the gates above
+build in two levels. It used no XOR, so the clusters hold none. The contents
+are listed once in ``flow/spare_cells.txt``, which the stage and the check
+read.
+
+Connections, placement and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every logic input of a cluster, and its flop's D, is tied low through the
+cluster's tie cell, and the outputs are left open. The spare flop has ``SE``
+on the ``scan_en`` net of the sink that it hangs beside, its clock on the
+nearest ungated leaf of ``clk`` (one whose root is the ``clk`` port, not a
+clock gate), beside the nearest sink of that leaf, and it is stitched into
+that sink's chain ahead of it. A spare flop used later is then a scanned flop
+on a free-running clock. The names are ``spare_<cluster>_<role>``, so one
+pattern names every spare.
+
+The spares take planned free sites with every start cell locked, and the
+stage stops if legalization would move any cell. Fill is rebuilt after. The
+wires of the nets whose pins changed are removed and rebuilt from
+incremental global routes, with every other net held out of the router's
+reach. No timing repair is planned.
+
+Goals
+~~~~~
+
+The goals of the ``gctx-spare`` configuration were set from this plan before
+its first run:
+
+==============  ====================================================================
+Figure          Goal
+==============  ====================================================================
+cells added     exactly 1,162, the 83 clusters of 14 cells, ties included
+cells removed   0
+resized         0
+moved           0
+nets rerouted   at most 415, five a cluster: its tie net, the new scan link, the scan
+                link that it cuts into, the clock leaf and the scan enable net
+==============  ====================================================================

@@ -77,6 +77,21 @@ $(SPARE_BUILD)/final.gds: $(SPARE_BUILD)/final.def flow/gds_merge.py
 	    || { tail -5 $(SPARE_BUILD)/gds_merge.log; exit 1; }
 	@tail -1 $(SPARE_BUILD)/gds_merge.log
 
+# frozen-layout exceptions from the stage's record, for the sign-off configuration
+# The committed list must equal the one that the build writes.
+SPARE_FROZEN := signoff/gctx-spare-frozen.toml
+
+.PHONY: spare-frozen-list spare-frozen-check
+
+spare-frozen-list: $(SPARE_BUILD)/final.def
+	python3 scripts/spare_frozen.py --record $(SPARE_BUILD)/spare_record.txt --out $(SPARE_FROZEN)
+
+spare-frozen-check: $(SPARE_BUILD)/final.def
+	@python3 scripts/spare_frozen.py --record $(SPARE_BUILD)/spare_record.txt --out $(SPARE_BUILD)/frozen.toml
+	@if cmp -s $(SPARE_BUILD)/frozen.toml $(SPARE_FROZEN); then echo "spare-frozen-check: $(SPARE_FROZEN) is current"; \
+	else diff $(SPARE_FROZEN) $(SPARE_BUILD)/frozen.toml | head -10; \
+	    echo "spare-frozen-check: $(SPARE_FROZEN) differs from the stage's record, run make spare-frozen-list"; exit 1; fi
+
 # hand-off views of release 1.2, by the release 1.0 recipes on the spare layout
 SPARE_KEEP := $(addprefix -o ,$(addprefix $(SPARE_BUILD)/,final.odb final.def final.v final.gds final.stamp))
 
@@ -112,6 +127,7 @@ spare-signoff: spare-final spare-handoff spare-pictures
 	@status=0; \
 	$(MAKE) --no-print-directory skip-start-check || status=1; \
 	$(MAKE) --no-print-directory spare-start-check || status=1; \
+	$(MAKE) --no-print-directory spare-frozen-check || status=1; \
 	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(WORST_PATHS) $(SIGNOFF_OUT)/gctx-spare --out $(SPARE_BUILD)/worst_paths.rst || status=1; \
 	$(MAKE) --no-print-directory clock-report FLOW_BUILD=$(SPARE_BUILD) $(SPARE_KEEP) || status=1; \

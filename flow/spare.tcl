@@ -145,6 +145,7 @@ proc distance {first second} {
 # hang each spare flop on the nearest ungated clk leaf and stitch it into the chain there
 # The spare goes into the chain ahead of the sink that it is nearest to, so that both ends of the
 # new scan hop share a leaf and the old hop into that sink now ends at the spare.
+set stitched {}
 dict for {cluster members} $clusters {
     set flop [$block findInst spare_${cluster}_flop]
     set nearest ""
@@ -161,6 +162,7 @@ dict for {cluster members} $clusters {
     set scan [odb::dbNet_create $block spare_${cluster}_scan]
     connect_pin [$flop findITerm QN] $scan
     connect_pin [$nearest findITerm SI] $scan
+    lappend stitched [$nearest getName]
     puts [format "spare: spare_%s_flop on %s, ahead of %s, %.1f um away" $cluster \
         [[[$flop findITerm CLK] getNet] getName] [$nearest getName] [expr {double($nearest_gap) / $dbu}]]
 }
@@ -204,6 +206,9 @@ check_antennas
 set record [open $out_dir/spare_record.txt w]
 foreach entry $spare_cells {
     puts $record "added [lindex $entry 0] [lindex $entry 1]"
+}
+foreach name $stitched {
+    puts $record "stitched $name"
 }
 foreach name [lsort [dict keys $touched_nets]] {
     puts $record "net $name"

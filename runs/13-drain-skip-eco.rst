@@ -118,9 +118,15 @@ nearest start flop whatever its clock, so scan hops ran between ``clk``,
 hold repair also padded 698 start ends that met hold narrowly
 (``RSZ-9495``). Attempt f stitches each new flop ahead of a flop of its own
 leaf and repairs only the ends that miss the margin. The goals had been set
-from the patch at half as many cells again and twice the nets. They are now
-set, before the release run, at twice the patch's cells and three times the
-nets that it touches. The record check needs a run of its own with ``--record``,
+from the patch at half as many cells again and twice the nets. After this
+run missed them, they were raised: the goal on cells added went from 600 to
+760 (twice the patch's cells) and the goal on nets rerouted from 1,600 to
+2,358 (three times the nets that the patch touches), before the release run.
+Raising a goal after a run that missed it is not how a goal is meant to
+work, since the run had already shown the figure. The 1.1 goals therefore
+bound the release run's figures but were not set ahead of the design, and
+release 1.2 sets its goals from its plan before its first run and does not
+raise them. The record check needs a run of its own with ``--record``,
 because the command records nothing under the release bars.
 
 Attempt f and the record run

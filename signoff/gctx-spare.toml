@@ -1,6 +1,6 @@
 # Garcinia-CTX release 1.2 sign-off, spare cells on the release 1.1 layout
 
-include = ["signoff/gctx.limits.toml"]
+include = ["signoff/gctx.limits.toml", "signoff/gctx-spare-frozen.toml"]
 design = "eco/spare-design.json"
 name = "gctx-spare"
 
@@ -64,11 +64,12 @@ names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "the control registers are 32-bit words and the interface specification ignores address bits 1:0"
 
 # the release 1.1 layout is the start, and only the spare cells are new
+# The exceptions, written from the stage's record, are the spare cells and the start flops that
+# each spare flop was stitched ahead of, whose scan input now comes from that spare.
 [frozen]
 start = "build/skip/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["spare_*"]
-reason = "the spare cells are new: their flops are new sinks of the clock leaves and new links of the scan chains, and their logic is tied off"
+reason = "the spare cells are new, with their flops as new sinks of existing clock leaves and new links of the scan chains; each listed start flop keeps its function and clock and changes only its scan input, which now comes from the spare flop stitched ahead of it"
 
 # size of the change, set from the plan of 83 clusters of 14 cells before the first run: the
 # spares and their tie cells alone, with no timing repair, and at most five nets a cluster
