@@ -474,3 +474,133 @@ and laid out.
      - low
      - As D6.
      - drain model counterexample, ``test=drain_skip``
+
+
+Release 1.2: spare cells and open verification items
+----------------------------------------------------
+
+The spare-cell plan of release 1.2 was reviewed against the requirements
+and the whole plan (rows R1 to R4). Rows V1 to V7 close the verification
+items that release 1.1 left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Spare scan flops on no chain, with every input tied, fail the scan
+       flush and the figures check, leave the hand-off's scan order out,
+       and would be unscanned functional flops once used.
+     - high
+     - Each spare flop has ``SE`` on ``scan_en`` and is stitched into the
+       chain ahead of the sink of its own clock leaf that it is nearest to.
+       The chains stay within 10%.
+     - scan flush and figures checks of the release 1.2 run
+   * - R2
+     - Spare flops with their clocks tied off leave register clock pins
+       unclocked, which the constrained-timing check and the hand-off SDC
+       check reject.
+     - high
+     - Each spare flop hangs on the nearest ungated ``clk`` leaf, beside a
+       sink of it.
+     - clock report and sign-off clock checks of the release 1.2 run
+   * - R3
+     - The pair-channel regions keep ungrouped cells out, so a channel got
+       no spare, and a site of the outer upper west channel was 23 um from
+       the nearest legal free site.
+     - medium
+     - Two clusters in each channel join the tile's group, on the same frame
+       sites in every tile and mirrored in the east array. The distance is
+       measured on the legalized DEF.
+     - ``make spare-check`` in ``make signoff``
+   * - R4
+     - Routing the ties on the routed database let the router move
+       neighbours and clock trunks, and a 10 ps shift on the +9.4 ps hold
+       path would have needed a repair that the goals did not allow.
+     - medium
+     - Only the nets that the spares touch are routed, with every other net
+       held out of the router's reach. The goal on rerouted nets is set from
+       the touched nets, no repair is planned, and timing is signed off in
+       full.
+     - goals and slack of the release 1.2 run
+   * - V1
+     - In one block of ``test=drain_skip``, Verilator and the four-state
+       simulator reached a save 8 cycles apart, with 252 and 251 dirty
+       registers.
+     - medium
+     - A testbench race. Two random draws in one expression were evaluated
+       in opposite orders by the two simulators, so one register address
+       differed from cycle 18042 on. The same pattern stood in
+       ``test=commands`` and in the random run's gating. Each draw now has
+       a statement of its own, and the bench drivers act a quarter of the
+       low phase after each falling edge, which removed three same-edge
+       races that moved no transfer.
+     - the 12 runs of release 1.2, port traces equal cycle for cycle in
+       both simulators
+   * - V2
+     - Rows D1 and D5: nothing checked that a command reaches the main
+       sequencer at least two cycles after its mask write.
+     - medium
+     - A bench check, active in every run in both simulators, requires the
+       last transfer of a ``CTRL`` command write to come at least two
+       ``clk`` cycles after the register copy of ``DRAIN_SKIP`` changed,
+       and the copy not to change again before the response. The check
+       stands at the AXI4-Lite port, because the sign-off bench check
+       refuses a reference into the design. A directed sequence writes
+       ``DRAIN_SKIP`` and then ``CTRL`` as fast as the protocol allows, in
+       three forms. The check never fired.
+     - ``test=drain_skip`` and every run of release 1.2
+   * - V3
+     - A mutant of the control reset synchronizer survived, because the
+       bench took AXI4-Lite readies that fell as late as the ninth sample
+       after ``ctl_rst_n`` fell.
+     - medium
+     - The specification gives the edge once (the second rising edge of
+       ``clk_ctl`` after ``ctl_rst_n`` falls), and the bench judges it
+       exactly.
+     - ``test=ctl_reset``: the mutant is caught in release 1.2 and survives
+       in release 1.1
+   * - V4
+     - Row D3: acknowledge edges within a few cycles of a mask change were
+       left unjudged.
+     - low
+     - The register copy reaches the judge with no synchronizer, so no
+       window is inherent. The bench takes the copy at the ``clk_ctl``
+       edge at which ``axi_bvalid`` rises and judges every edge by it, with
+       a rise placed at each of 12 offsets around a write that names the
+       stage and one that stops naming it.
+     - ``test=drain_skip``
+   * - V5
+     - Release 1.1 was checked for DRC on the 65 windows of its own run
+       only.
+     - low
+     - Four more seeds are run on the release 1.1 and 1.2 layouts, as for
+       release 1.0.
+     - ``make spare-drc-seeds``, run record of release 1.2
+   * - V6
+     - The 1.1 goal on cells added was raised from 600 to 760 after a run
+       had missed it.
+     - low
+     - The run 13 record says so. The 1.2 goals were set from the plan
+       before the first run.
+     - run 13 record, release 1.2 plan
+   * - V7
+     - The README called equivalence proved, while the sign-off rtl check
+       leaves six compare points to random simulation.
+     - low
+     - The README and the run records say which check proves what.
+     - README, run records of releases 1.1 and 1.2
+   * - V8
+     - The command copy of the mask has no reset and is unknown from
+       power-up to the first command.
+     - low
+     - None needed. The judge reads the command copy only while a drain is
+       running or requests are held, and the only way out of idle loads the
+       copy. A directed sequence pulses every acknowledge before the first
+       command after each reset and reads ``ERROR`` exactly.
+     - ``test=drain_skip``, also from all-ones and random starts

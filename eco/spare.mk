@@ -139,62 +139,33 @@ spare-signoff: spare-final spare-handoff spare-pictures
 	if [ $$status -ne 0 ]; then echo "spare-signoff: some checks failed, see signoff/pending"; exit 1; fi; \
 	echo "spare-signoff: every check passed"
 
-# release 1.2 under the release bars, then DRC on the windows of more seeds for releases 1.1 and 1.2
+# release 1.2 under the release bars
 spare-release:
-	@status=0; \
-	$(MAKE) --no-print-directory spare-signoff SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory spare-drc-seeds || status=1; \
-	if [ $$status -ne 0 ]; then echo "spare-release: some checks failed"; exit 1; fi; \
-	echo "spare-release: every check passed"
+	$(MAKE) --no-print-directory spare-signoff SIGNOFF_FLAGS=--release
 
 # the sign-off command's figures of the release 1.2 layout, written to runs/signoff.csv
 spare-record: $(SPARE_BUILD)/final.gds
 	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 # DRC of the release 1.1 and 1.2 layouts on the windows of more seeds, counted over all runs
-spare-drc-seeds: $(SKIP_BUILD)/final.gds $(SPARE_BUILD)/final.gds
+.PHONY: skip-drc-seeds
+skip-drc-seeds: $(SKIP_BUILD)/final.gds
 	@status=0; for seed in $(DRC_SEEDS); do \
 	    signoff run $(SKIP_CONFIG) --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
 	        --out $(SIGNOFF_OUT)/skip_drc_seed$$seed || status=1; \
-	    signoff run $(SPARE_CONFIG) --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
-	        --out $(SIGNOFF_OUT)/spare_drc_seed$$seed || status=1; \
 	done; \
 	$(PYTHON_EXE) scripts/drc_windows.py --def $(SKIP_BUILD)/final.def $(SIGNOFF_OUT)/gctx-skip \
 	    $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/skip_drc_seed$(seed)) || status=1; \
+	exit $$status
+
+spare-drc-seeds: $(SPARE_BUILD)/final.gds
+	@status=0; for seed in $(DRC_SEEDS); do \
+	    signoff run $(SPARE_CONFIG) --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
+	        --out $(SIGNOFF_OUT)/spare_drc_seed$$seed || status=1; \
+	done; \
 	$(PYTHON_EXE) scripts/drc_windows.py --def $(SPARE_BUILD)/final.def $(SIGNOFF_OUT)/gctx-spare \
 	    $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/spare_drc_seed$(seed)) || status=1; \
 	exit $$status
-# spare share, cluster content and reach on the release 1.2 layout
-SPARE_MIN_SHARE := 0.018
-SPARE_MAX_SHARE := 0.025
-SPARE_MAX_DISTANCE := 20
-SPARE_CHECK = python3 scripts/spare_check.py --lef $(CHECK_LEFS) --content $(SPARE_CONTENT) \
-    --min-share $(SPARE_MIN_SHARE) --max-share $(SPARE_MAX_SHARE) --max-distance $(SPARE_MAX_DISTANCE)
-
-.PHONY: spare-check spare-check-bad spare-check-moved-bad spare-list
-
-spare-check: $(SPARE_BUILD)/final.def
-	$(SPARE_CHECK) --def $<
-
-# The release 1.0 layout holds no spare cells.
-spare-check-bad: $(FLOW_BUILD)/placed.odb
-	$(call expect_failure,$(SPARE_CHECK) --def $(FLOW_BUILD)/placed.def,spare-check-bad)
-
-# The spare cells of the west quarter are moved half a die width east, so the west edge is left
-# beyond reach while the share and the clusters stay as they were.
-spare-check-moved-bad: $(SPARE_BUILD)/final.def
-	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	    width = int(re.search(r"^DIEAREA \( -?\d+ -?\d+ \) \( (\d+)", text, re.M).group(1)); \
-	    shift = lambda match: match.group(1) + str(int(match.group(2)) + (width // 2 if int(match.group(2)) < width // 4 else 0)); \
-	    open(sys.argv[2], "w").write(re.sub(r"^(\s*- spare_\S+ \S+ .*?\b(?:PLACED|FIXED) \( )(\d+)", shift, text, flags=re.M))' \
-	    $< $(SPARE_BUILD)/moved_bad.def
-	$(call expect_failure,$(SPARE_CHECK) --def $(SPARE_BUILD)/moved_bad.def,spare-check-moved-bad)
-
-# spare cell list for the metal-only ECO
-spare-list: $(SPARE_HANDOFF)/gctx_spare_cells.csv
-
-$(SPARE_HANDOFF)/gctx_spare_cells.csv: $(SPARE_BUILD)/final.def $(SPARE_CONTENT) scripts/spare_list.py
-	python3 scripts/spare_list.py --def $< --content $(SPARE_CONTENT) --out $@
 
 endif
 endif

@@ -7,11 +7,9 @@ import sys
 from pathlib import Path
 
 
-def register_pattern(instance):
-    """Pattern of the register that a flop instance holds, as the frozen check prints it"""
-    name = re.sub(r"\$_[A-Z0-9_]+_$", "", instance.replace("\\", ""))
-    # A bracket would open a character class, so each stands as a one-character wildcard.
-    return re.sub(r"[\[\]]", "?", name)
+def register_name(instance):
+    """Name of the register that a flop instance holds, as the frozen check prints it"""
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", instance.replace("\\", ""))
 
 
 def main():
@@ -31,7 +29,7 @@ def main():
                 return 1
             added += 1
         elif len(words) == 2 and words[0] == "stitched":
-            stitched.append(register_pattern(words[1]))
+            stitched.append(register_name(words[1]))
         elif len(words) == 2 and words[0] == "net":
             continue
         else:
