@@ -60,7 +60,7 @@ $(SPARE_BUILD)/spare.odb: export SPARE_CELLS = $(SPARE_BUILD)/spare_cells.tcl
 $(SPARE_BUILD)/spare.odb: $(SPARE_BUILD)/spare_cells.tcl $(SKIP_BUILD)/final.odb flow/spare.tcl flow/scan_trace.tcl \
         $(BACKEND_SETUP)
 	$(call run_eco_stage,flow/spare.tcl,$(SKIP_BUILD)/final.odb,$(SPARE_BUILD))
-	@grep -h '^spare: ' $(SPARE_BUILD)/spare.log | grep -v ' on clknet\| chain ' || true
+	@grep -h '^spare: ' $(SPARE_BUILD)/spare.log | grep -v ' ahead of \| chain ' || true
 
 # fill, final database, DEF and netlist, and the merged GDS
 spare-final: $(SPARE_BUILD)/final.gds
@@ -92,18 +92,55 @@ spare-frozen-check: $(SPARE_BUILD)/final.def
 	else diff $(SPARE_FROZEN) $(SPARE_BUILD)/frozen.toml | head -10; \
 	    echo "spare-frozen-check: $(SPARE_FROZEN) differs from the stage's record, run make spare-frozen-list"; exit 1; fi
 
+# spare share, cluster content and reach on the release 1.2 layout
+SPARE_MIN_SHARE := 0.018
+SPARE_MAX_SHARE := 0.025
+SPARE_MAX_DISTANCE := 20
+SPARE_CHECK = python3 scripts/spare_check.py --lef $(CHECK_LEFS) --content $(SPARE_CONTENT) \
+    --min-share $(SPARE_MIN_SHARE) --max-share $(SPARE_MAX_SHARE) --max-distance $(SPARE_MAX_DISTANCE)
+
+.PHONY: spare-check spare-check-bad spare-check-moved-bad spare-list
+
+spare-check: $(SPARE_BUILD)/final.def
+	$(SPARE_CHECK) --def $<
+
+# The release 1.0 layout holds no spare cells.
+spare-check-bad: $(FLOW_BUILD)/placed.odb
+	$(call expect_failure,$(SPARE_CHECK) --def $(FLOW_BUILD)/placed.def,spare-check-bad)
+
+# The spare cells of the west quarter are moved half a die width east, so the west edge is left
+# beyond reach while the share and the clusters stay as they were.
+spare-check-moved-bad: $(SPARE_BUILD)/final.def
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    width = int(re.search(r"^DIEAREA \( -?\d+ -?\d+ \) \( (\d+)", text, re.M).group(1)); \
+	    shift = lambda match: match.group(1) + str(int(match.group(2)) + (width // 2 if int(match.group(2)) < width // 4 else 0)); \
+	    open(sys.argv[2], "w").write(re.sub(r"^(\s*- spare_\S+ \S+ .*?\b(?:PLACED|FIXED) \( )(\d+)", shift, text, flags=re.M))' \
+	    $< $(SPARE_BUILD)/moved_bad.def
+	$(call expect_failure,$(SPARE_CHECK) --def $(SPARE_BUILD)/moved_bad.def,spare-check-moved-bad)
+
+# spare cell list for the metal-only ECO
+spare-list: $(SPARE_HANDOFF)/gctx_spare_cells.csv
+
+$(SPARE_HANDOFF)/gctx_spare_cells.csv: $(SPARE_BUILD)/final.def $(SPARE_CONTENT) scripts/spare_list.py
+	python3 scripts/spare_list.py --def $< --content $(SPARE_CONTENT) --out $@
+
 # hand-off views of release 1.2, by the release 1.0 recipes on the spare layout
 SPARE_KEEP := $(addprefix -o ,$(addprefix $(SPARE_BUILD)/,final.odb final.def final.v final.gds final.stamp))
 
 .PHONY: spare-handoff spare-pictures spare-own-checks spare-eco-check spare-eqcheck spare-signoff spare-release \
     spare-record spare-ci spare-drc-seeds
 
+# The recipes take the final layout as given (-o), so views older than it are removed first.
 spare-handoff: $(SPARE_BUILD)/final.gds
+	@if [ -e $(SPARE_HANDOFF)/gctx.lef ] && [ $(SPARE_HANDOFF)/gctx.lef -ot $(SPARE_BUILD)/final.def ]; then \
+	    echo "spare-handoff: views older than the layout, written again"; rm -rf $(SPARE_HANDOFF) $(SPARE_HANDOFF)_work; fi
 	$(MAKE) --no-print-directory handoff FLOW_BUILD=$(SPARE_BUILD) HANDOFF=$(SPARE_HANDOFF) \
 	    HANDOFF_WORK=$(SPARE_HANDOFF)_work $(SPARE_KEEP)
 	$(MAKE) --no-print-directory spare-list
 
 spare-pictures: $(SPARE_BUILD)/final.gds
+	@for picture in $(SPARE_BUILD)/layout.png $(SPARE_BUILD)/layout_routed.png; do \
+	    if [ -e $$picture ] && [ $$picture -ot $(SPARE_BUILD)/final.def ]; then rm $$picture; fi; done
 	$(MAKE) --no-print-directory layout-pictures FLOW_BUILD=$(SPARE_BUILD) $(SPARE_KEEP)
 
 # own checks on the spare layout, with the release 1.1 RTL

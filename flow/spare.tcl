@@ -99,42 +99,40 @@ dict for {cluster members} $clusters {
     }
 }
 
-# find the clock root of every start flop
+# collect the sinks of clk, and the chain of each start flop
+# Flops of clk_ctl and synchronizer stages are left out, so that each first stage still feeds
+# only its second. A leaf may sit behind a clock gate, as its neighbours do.
+set ctl_sinks {}
+foreach pin [all_registers -clock [get_clocks clk_ctl] -edge_triggered -clock_pins] {
+    dict set ctl_sinks [get_full_name [$pin instance]] 1
+}
+set sinks {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $start_places [$inst getName]]
+        || [string match *_sync.* [$inst getName]] || [dict exists $ctl_sinks [$inst getName]]} {
+        continue
+    }
+    lappend sinks $inst
+}
+puts "spare: [llength $sinks] start flops of clk, [dict size $ctl_sinks] of clk_ctl left out"
+
+# find the root of a clock leaf: the clk port, or the clock gate that drives it
 proc clock_root {net} {
     while {1} {
         foreach bterm [$net getBTerms] {
-            return "port [$bterm getName]"
+            return [$bterm getName]
         }
         set driver [driver_of $net]
         if {$driver eq ""} {
-            return ""
+            return "none"
         }
         set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return "pin [$inst getName] [[$driver getMTerm] getName]"
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            return [$inst getName]
         }
         set net [[$inst findITerm A] getNet]
     }
 }
-
-# collect the sinks of the ungated clk leaves, and the chain of each start flop
-# Synchronizer stages are left out, so that each first stage still feeds only its second.
-set sinks {}
-set leaf_roots {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $start_places [$inst getName]]
-        || [string match *_sync.* [$inst getName]]} {
-        continue
-    }
-    set leaf [[$inst findITerm CLK] getNet]
-    if {![dict exists $leaf_roots [$leaf getName]]} {
-        dict set leaf_roots [$leaf getName] [clock_root $leaf]
-    }
-    if {[dict get $leaf_roots [$leaf getName]] eq "port clk"} {
-        lappend sinks $inst
-    }
-}
-puts "spare: [llength $sinks] start flops on [llength [lsearch -all [dict values $leaf_roots] {port clk}]] ungated clk leaves"
 
 proc distance {first second} {
     lassign [$first getLocation] x1 y1
@@ -142,9 +140,11 @@ proc distance {first second} {
     expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
 
-# hang each spare flop on the nearest ungated clk leaf and stitch it into the chain there
-# The spare goes into the chain ahead of the sink that it is nearest to, so that both ends of the
-# new scan hop share a leaf and the old hop into that sink now ends at the spare.
+# hang each spare flop on the clk leaf of its nearest sink and stitch it into the chain there
+# The nearest leaf keeps the new branch short: spares hung on free-running leaves alone stood up
+# to 64.5 um from them and put 19 ps on those leaves' arrivals. The spare goes into the chain
+# ahead of that sink, so that both ends of the new scan hop share a leaf and the old hop into the
+# sink now ends at the spare.
 set stitched {}
 dict for {cluster members} $clusters {
     set flop [$block findInst spare_${cluster}_flop]
@@ -163,8 +163,9 @@ dict for {cluster members} $clusters {
     connect_pin [$flop findITerm QN] $scan
     connect_pin [$nearest findITerm SI] $scan
     lappend stitched [$nearest getName]
-    puts [format "spare: spare_%s_flop on %s, ahead of %s, %.1f um away" $cluster \
-        [[[$flop findITerm CLK] getNet] getName] [$nearest getName] [expr {double($nearest_gap) / $dbu}]]
+    set leaf [[$flop findITerm CLK] getNet]
+    puts [format "spare: spare_%s_flop on %s from %s, ahead of %s, %.1f um away" $cluster [$leaf getName] \
+        [clock_root $leaf] [$nearest getName] [expr {double($nearest_gap) / $dbu}]]
 }
 
 # trace the chains again
