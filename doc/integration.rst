@@ -12,7 +12,8 @@ pairs and AXI4-Lite slave. The ports and protocols are given in the
 Garcinia-CTX interface specification. The figures below are those of run 11,
 the signed-off layout of release 1.0 on the 2:1 die, unless a row names
 another run. Runs 09 to 11 built the same layout, and their figures are
-equal. The section on release 1.1 gives what that release changes.
+equal. The sections on releases 1.1 and 1.2 give what those releases
+change.
 
 
 Release 1.1
@@ -60,6 +61,69 @@ so the block's outline, pins and supplies are those of release 1.0.
 
 All release 1.1 figures come from run 15, its release run, and the views
 from ``make skip-handoff`` on the same layout, in ``build/handoff-1.1/``.
+
+
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 and adds 83 clusters of spare
+cells, so that a fault found after the base layers are made can be fixed in
+metal alone. The spares were added by a base-layer ECO on the release 1.1
+layout that moved no cell and routed only the nets that the spares touch,
+so the outline, pins, supplies and abstract are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View or figure
+     - Release 1.2
+   * - outline, pins, pin order, LEF
+     - unchanged: ``gctx.lef`` equals release 1.1's line for line
+   * - power grid and supply pins
+     - unchanged: every supply wire of the DEF equals release 1.1's
+   * - register map and function
+     - unchanged from release 1.1
+   * - ``gctx.v``
+     - renewed: 1,162 spare cells added, none removed, resized or moved
+   * - scan chains
+     - the 83 spare flops are stitched into the chains, each ahead of a flop
+       of its own clock leaf: 563 to 592 flops a chain, given in
+       ``gctx_scan_chains.txt``
+   * - clock tree
+     - unchanged cells and places. The spare flops hang on existing leaves.
+   * - ``gctx_spare_cells.csv``
+     - new: every spare with its cluster, cell, place, orientation and the
+       nets on its pins
+
+Each cluster holds one each of ``INVx2``, ``BUFx2``, ``BUFx3``, ``NAND2x1``,
+``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO21x1``, ``AND2x2``, ``OR2x2``,
+``SDFHx1`` and ``TIELOx1``, and two ``INVx1``, all RVT. So the block holds 166
+``INVx1`` and 83 of every other kind. 16 clusters stand in the bank-pair
+channels, two in each, and 67 over the rest of the core, so that every
+standard-cell site has a whole cluster within 20 um (18.98 um at most,
+Manhattan, from the site's centre to the farthest cell of the cluster). The
+plan's section on the release 1.2 change gives the derivation, and
+``build/spare/layout.png`` of ``make spare-pictures`` marks the clusters.
+
+The spares are named ``spare_<cluster>_<role>``. Every logic input and the
+flop's D is tied low through the cluster's tie cell on the net
+``spare_<cluster>_lo``, and the outputs are open. The flop's clock is the leaf
+of its nearest flop of ``clk``, with ``SE`` on that flop's ``scan_en`` net.
+Seven spare flops (clusters 036, 042, 043, 049, 078, 079 and 082) sit on
+free-running leaves, and the other 76 behind the clock gate of their
+neighbours, so such a flop loads only while that gate is enabled. To use a
+spare in a metal-only change:
+
+#. Find the nearest cluster of the right kind in ``gctx_spare_cells.csv``.
+#. Take each input that the fix needs off ``spare_<cluster>_lo`` and onto its
+   new net, and connect the output. Leave every unused input tied.
+#. For a flop, take D off the tie. Its clock, scan enable and scan links
+   stay, so it is scanned and timed as it stands. A flop whose leaf is gated
+   suits logic under that gate, and a free-running one any logic of ``clk``.
+#. Route the changed nets on M1 to M7 with every other net held, and check
+   the result with ``[frozen]`` keeping ``base_layers``, so that the sign-off
+   command shows the base layers unchanged.
 
 
 Outline and placement
@@ -479,7 +543,8 @@ by two flops in ``u_clocks`` and then applied synchronously, because the scan
 flops have no reset pin. ``clk`` must therefore run while either reset is
 asserted. Hold each reset low for at least 4 ``clk`` cycles. The main domain is
 in reset from the sixth rising edge of ``clk`` after ``rst_n`` falls at the
-latest, and the control domain from the eighth after ``ctl_rst_n`` falls. The
+latest, and the AXI4-Lite readies are low from the second rising edge of
+``clk_ctl`` after ``ctl_rst_n`` falls (the third or fourth of ``clk``). The
 readies of a port enter reset one cycle of the port's clock before the logic
 behind them and leave it one cycle after, so no transfer is taken into logic
 in reset.

@@ -124,6 +124,17 @@ spare-list: $(SPARE_HANDOFF)/gctx_spare_cells.csv
 $(SPARE_HANDOFF)/gctx_spare_cells.csv: $(SPARE_BUILD)/final.def $(SPARE_CONTENT) scripts/spare_list.py
 	python3 scripts/spare_list.py --def $< --content $(SPARE_CONTENT) --out $@
 
+# A record that names a new cell outside spare_* must fail the exception list.
+.PHONY: spare-frozen-bad spare-ci
+spare-frozen-bad:
+	$(call expect_failure,python3 scripts/spare_frozen.py --record tests/cases/spare_record_bad.txt \
+	    --out $(CHECK_BUILD)/spare_frozen_bad.toml,spare-frozen-bad)
+
+# release 1.2 in continuous integration: the function checks of its bench, and the bad cases of
+# its own checks
+spare-ci: spare-signoff-function spare-check-bad spare-frozen-bad
+	@echo "spare-ci: passed"
+
 # hand-off views of release 1.2, by the release 1.0 recipes on the spare layout
 SPARE_KEEP := $(addprefix -o ,$(addprefix $(SPARE_BUILD)/,final.odb final.def final.v final.gds final.stamp))
 

@@ -99,23 +99,6 @@ dict for {cluster members} $clusters {
     }
 }
 
-# collect the sinks of clk, and the chain of each start flop
-# Flops of clk_ctl and synchronizer stages are left out, so that each first stage still feeds
-# only its second. A leaf may sit behind a clock gate, as its neighbours do.
-set ctl_sinks {}
-foreach pin [all_registers -clock [get_clocks clk_ctl] -edge_triggered -clock_pins] {
-    dict set ctl_sinks [get_full_name [$pin instance]] 1
-}
-set sinks {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $start_places [$inst getName]]
-        || [string match *_sync.* [$inst getName]] || [dict exists $ctl_sinks [$inst getName]]} {
-        continue
-    }
-    lappend sinks $inst
-}
-puts "spare: [llength $sinks] start flops of clk, [dict size $ctl_sinks] of clk_ctl left out"
-
 # find the root of a clock leaf: the clk port, or the clock gate that drives it
 proc clock_root {net} {
     while {1} {
@@ -134,38 +117,122 @@ proc clock_root {net} {
     }
 }
 
+# collect the sinks of the free-running clk leaves, flops and clock gates, with each leaf's
+# latest arrival at SS
+# A spare flop must load on every clock: behind a clock gate its next state would hang on its
+# own unmatched output, which no equivalence proof can decide. A clock gate on such a leaf is a
+# sink beside which a spare may hang.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set sinks {}
+set leaf_latest {}
+set flops_of_leaf {}
+set flop_arrivals {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDFH|ICG)} $master] || ![dict exists $start_places [$inst getName]]} {
+        continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    set root [clock_root $leaf]
+
+    # Scan flops of a free-running leaf may take a spare ahead of them. A hop from a spare to a
+    # flop behind a gate missed hold at FF by up to 58.5 ps, so flops behind gates take none.
+    # Synchronizer stages are left out, so that each first stage still feeds only its second.
+    if {[string match SDFH* $master] && $root eq "clk" && ![string match *_sync.* [$inst getName]]} {
+        dict lappend flops_of_leaf [$leaf getName] $inst
+    }
+    if {$root ne "clk"} {
+        continue
+    }
+    with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins [$inst getName]/CLK]}
+    if {![regexp -line {^\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "spare: no arrival of clk at [$inst getName]/CLK"
+    }
+    set middle [expr {($early + $late) / 2}]
+    if {[string match SDFH* $master]} {
+        lappend flop_arrivals $middle
+    }
+    if {![dict exists $leaf_latest [$leaf getName]] || $middle > [dict get $leaf_latest [$leaf getName]]} {
+        dict set leaf_latest [$leaf getName] $middle
+    }
+    lappend sinks $inst
+}
+puts "spare: [llength $sinks] flops and clock gates on [dict size $leaf_latest] free-running clk leaves"
+
 proc distance {first second} {
     lassign [$first getLocation] x1 y1
     lassign [$second getLocation] x2 y2
     expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
 
-# hang each spare flop on the clk leaf of its nearest sink and stitch it into the chain there
-# The nearest leaf keeps the new branch short: spares hung on free-running leaves alone stood up
-# to 64.5 um from them and put 19 ps on those leaves' arrivals. The spare goes into the chain
-# ahead of that sink, so that both ends of the new scan hop share a leaf and the old hop into the
-# sink now ends at the spare.
+# hang each spare flop on a free-running clk leaf and stitch it into the chain there
+# A branch of wire to a far spare slows its whole leaf, by about 0.3 ps a um at SS in the first
+# spare layout, whose long branches put clk skew 0.9 ps over its limit. So each spare takes the
+# nearest sink whose leaf, with the wire of every spare on it, is foreseen within the skew limit
+# of the earliest clock pin, less a margin for the estimate. The spare goes into the chain ahead of the nearest
+# scan flop of that leaf, so that both ends of the new scan hop share a leaf, and the old hop into
+# that flop now ends at the spare.
+set wire_ps_per_um 0.3
+set skew_limit_ps 80.0
+set skew_margin_ps 8.0
+set earliest [tcl::mathfunc::min {*}$flop_arrivals]
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+            with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins [$iterm getName /]]}
+            if {![regexp -line {^\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                error "spare: no arrival of clk at [$iterm getName /]"
+            }
+            set earliest [expr {min($earliest, ($early + $late) / 2)}]
+        }
+    }
+}
+set latest_allowed [expr {$earliest + $skew_limit_ps - $skew_margin_ps}]
+puts [format "spare: earliest flop or macro clock pin at %.1f ps, so a leaf may be foreseen at %.1f ps" $earliest \
+    $latest_allowed]
+set gained {}
 set stitched {}
 dict for {cluster members} $clusters {
     set flop [$block findInst spare_${cluster}_flop]
     set nearest ""
     foreach sink $sinks {
+        set leaf [[[$sink findITerm CLK] getNet] getName]
+        if {![dict exists $flops_of_leaf $leaf]} {
+            continue
+        }
         set gap [distance $flop $sink]
-        if {$nearest eq "" || $gap < $nearest_gap} {
+        set latest [expr {[dict get $leaf_latest $leaf] + ([dict exists $gained $leaf] ? [dict get $gained $leaf] : 0)
+                          + $wire_ps_per_um * $gap / $dbu}]
+        set fits [expr {$latest <= $latest_allowed}]
+        if {$nearest eq "" || ($fits && (!$nearest_fits || $gap < $nearest_gap))
+            || (!$fits && !$nearest_fits && $latest < $nearest_latest)} {
             set nearest $sink
             set nearest_gap $gap
+            set nearest_latest $latest
+            set nearest_fits $fits
+            set nearest_leaf $leaf
+        }
+    }
+    dict set gained $nearest_leaf [expr {([dict exists $gained $nearest_leaf] ? [dict get $gained $nearest_leaf] : 0)
+                                         + $wire_ps_per_um * $nearest_gap / $dbu}]
+    set partner ""
+    foreach candidate [dict get $flops_of_leaf $nearest_leaf] {
+        set gap [distance $flop $candidate]
+        if {$partner eq "" || $gap < $partner_gap} {
+            set partner $candidate
+            set partner_gap $gap
         }
     }
     connect_pin [$flop findITerm CLK] [[$nearest findITerm CLK] getNet]
-    connect_pin [$flop findITerm SE] [[$nearest findITerm SE] getNet]
-    connect_pin [$flop findITerm SI] [[$nearest findITerm SI] getNet]
+    connect_pin [$flop findITerm SE] [[$partner findITerm SE] getNet]
+    connect_pin [$flop findITerm SI] [[$partner findITerm SI] getNet]
     set scan [odb::dbNet_create $block spare_${cluster}_scan]
     connect_pin [$flop findITerm QN] $scan
-    connect_pin [$nearest findITerm SI] $scan
-    lappend stitched [$nearest getName]
-    set leaf [[$flop findITerm CLK] getNet]
-    puts [format "spare: spare_%s_flop on %s from %s, ahead of %s, %.1f um away" $cluster [$leaf getName] \
-        [clock_root $leaf] [$nearest getName] [expr {double($nearest_gap) / $dbu}]]
+    connect_pin [$partner findITerm SI] $scan
+    lappend stitched [$partner getName]
+    puts [format "spare: spare_%s_flop on %s beside %s, %.1f um away, foreseen at %.1f ps, ahead of %s, %.1f um away" \
+        $cluster $nearest_leaf [$nearest getName] [expr {double($nearest_gap) / $dbu}] $nearest_latest \
+        [$partner getName] [expr {double($partner_gap) / $dbu}]]
 }
 
 # trace the chains again
