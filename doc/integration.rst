@@ -108,19 +108,18 @@ plan's section on the release 1.2 change gives the derivation, and
 
 The spares are named ``spare_<cluster>_<role>``. Every logic input and the
 flop's D is tied low through the cluster's tie cell on the net
-``spare_<cluster>_lo``, and the outputs are open. The flop's clock is the leaf
-of its nearest flop of ``clk``, with ``SE`` on that flop's ``scan_en`` net.
-Seven spare flops (clusters 036, 042, 043, 049, 078, 079 and 082) sit on
-free-running leaves, and the other 76 behind the clock gate of their
-neighbours, so such a flop loads only while that gate is enabled. To use a
-spare in a metal-only change:
+``spare_<cluster>_lo``, and the outputs are open. Every spare flop is
+clocked from a free-running leaf of ``clk``, with no clock gate between it
+and the port, and is stitched into a scan chain ahead of a flop of the same
+leaf, with ``SE`` on that flop's ``scan_en`` net. To use a spare in a
+metal-only change:
 
 #. Find the nearest cluster of the right kind in ``gctx_spare_cells.csv``.
 #. Take each input that the fix needs off ``spare_<cluster>_lo`` and onto its
    new net, and connect the output. Leave every unused input tied.
 #. For a flop, take D off the tie. Its clock, scan enable and scan links
-   stay, so it is scanned and timed as it stands. A flop whose leaf is gated
-   suits logic under that gate, and a free-running one any logic of ``clk``.
+   stay, so it is scanned and timed as it stands. Its clock runs in every
+   cycle, so a fix that needs an enable builds it from the cluster's gates.
 #. Route the changed nets on M1 to M7 with every other net held, and check
    the result with ``[frozen]`` keeping ``base_layers``, so that the sign-off
    command shows the base layers unchanged.

@@ -827,13 +827,18 @@ Connections, placement and routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every logic input of a cluster, and its flop's D, is tied low through the
-cluster's tie cell, and the outputs are left open. The spare flop has ``SE``
-on the ``scan_en`` net of the sink that it hangs beside, its clock on the
-nearest ungated leaf of ``clk`` (one whose root is the ``clk`` port, not a
-clock gate), beside the nearest sink of that leaf, and it is stitched into
-that sink's chain ahead of it. A spare flop used later is then a scanned flop
-on a free-running clock. The names are ``spare_<cluster>_<role>``, so one
-pattern names every spare.
+cluster's tie cell, and the outputs are left open. The spare flop hangs on a
+free-running leaf of ``clk``, one whose root is the ``clk`` port and not a
+clock gate, because behind a gate its next state would depend on its own
+output, which no equivalence proof can match. A long branch of wire slows
+its whole leaf, by about 0.3 ps a um at SS, so each spare takes the nearest
+sink (flop or clock gate) of a leaf whose arrival, with the branches of every
+spare on it, stays within 72 ps of the earliest flop or macro clock pin: the
+80 ps skew limit less 8 ps for the estimate. It is stitched into the chain
+ahead of the nearest scan flop of that leaf, with ``SE`` on that flop's
+``scan_en`` net, so that both ends of the new scan hop share a leaf. A spare
+flop used later is then a scanned flop on a free-running clock. The names are
+``spare_<cluster>_<role>``, so one pattern names every spare.
 
 The spares take planned free sites with every start cell locked, and the
 stage stops if legalization would move any cell. Fill is rebuilt after. The

@@ -31,3 +31,19 @@ gctx-skip,setup_slack_ns,0.02423
 gctx-skip,synth_cells,26831
 gctx-skip,timed_endpoints,40492
 gctx-skip,wire_length_um,346394
+gctx-spare,bench_full_restore_cycles,4096
+gctx-spare,bench_full_save_cycles,544
+gctx-spare,bench_save_start_cycles,15
+gctx-spare,cell_area_um2,6161.29
+gctx-spare,core_area_um2,27970.9
+gctx-spare,die_area_um2,30051.7
+gctx-spare,excepted_endpoints,8
+gctx-spare,exceptions,6
+gctx-spare,hold_slack_ns,0.005018
+gctx-spare,max_delays_ns,10.943
+gctx-spare,period_ns,0.943
+gctx-spare,power_mw,130.968
+gctx-spare,setup_slack_ns,0.026264
+gctx-spare,synth_cells,26831
+gctx-spare,timed_endpoints,40658
+gctx-spare,wire_length_um,352972
