@@ -155,7 +155,7 @@ spare-pictures: $(SPARE_BUILD)/final.gds
 	$(MAKE) --no-print-directory layout-pictures FLOW_BUILD=$(SPARE_BUILD) $(SPARE_KEEP)
 
 # own checks on the spare layout, with the release 1.1 RTL
-spare-own-checks: $(SPARE_BUILD)/final.gds
+spare-own-checks: $(SPARE_SOURCES)/applied $(SPARE_BUILD)/final.gds
 	$(MAKE) --no-print-directory own-checks RTL_FILES="$(SPARE_RTL)" CHECK_NETLIST=$(SPARE_BUILD)/final.v \
 	    CHECK_DEF=$(SPARE_BUILD)/final.def CHECK_SYNTH_NETLIST=$(SKIP_BUILD)/synth/gctx.v \
 	    CHECK_CHAINS=$(SPARE_BUILD)/scan_chains.txt CHECK_BUILD=$(BUILD)/checks-1.2
@@ -166,12 +166,12 @@ spare-eco-check: $(SPARE_BUILD)/final.def
 	    --start-lef $(SKIP_HANDOFF)/gctx.lef --lef $(SPARE_HANDOFF)/gctx.lef
 
 # equivalence of the spare netlist with the release 1.1 RTL, by the team's checker
-spare-eqcheck: $(SPARE_BUILD)/final.v
+spare-eqcheck: $(SPARE_SOURCES)/applied $(SPARE_BUILD)/final.v
 	$(call run_eco_equivalence,$(SPARE_BUILD)/final.v,$(SPARE_RTL),$(SKIP_BUILD)/synth/stages,$(realpath $(SPARE_BUILD))/eqcheck)
 
 # release 1.2 sign-off: the start rebuilt and held to release 1.1, the spare stage, the views, the
 # command and the own checks, each run even after another has failed
-spare-signoff: spare-final spare-handoff spare-pictures
+spare-signoff: spare-sources spare-final spare-handoff spare-pictures
 	@status=0; \
 	$(MAKE) --no-print-directory skip-start-check || status=1; \
 	$(MAKE) --no-print-directory spare-start-check || status=1; \
@@ -192,7 +192,7 @@ spare-release:
 	$(MAKE) --no-print-directory spare-signoff SIGNOFF_FLAGS=--release
 
 # the sign-off command's figures of the release 1.2 layout, written to runs/signoff.csv
-spare-record: $(SPARE_BUILD)/final.gds
+spare-record: $(SPARE_SOURCES)/applied $(SPARE_BUILD)/final.gds
 	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 # DRC of the release 1.1 and 1.2 layouts on the windows of more seeds, counted over all runs
