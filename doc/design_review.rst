@@ -580,8 +580,9 @@ items that release 1.1 left open.
        only.
      - low
      - Four more seeds are run on the release 1.1 and 1.2 layouts, as for
-       release 1.0.
-     - ``make spare-drc-seeds``, run record of release 1.2
+       release 1.0. They reach 160 and 159 of the 325 windows, none with a
+       marker beyond a stock block's.
+     - ``make skip-drc-seeds`` and ``make spare-drc-seeds``, run 20 record
    * - V6
      - The 1.1 goal on cells added was raised from 600 to 760 after a run
        had missed it.

@@ -91,10 +91,24 @@ so the outline, pins, supplies and abstract are those of release 1.1.
        of its own clock leaf: 563 to 592 flops a chain, given in
        ``gctx_scan_chains.txt``
    * - clock tree
-     - unchanged cells and places. The spare flops hang on existing leaves.
+     - unchanged cells and places. The spare flops hang on existing
+       free-running leaves (insertion 258.5 ps on ``clk`` and 235.5 ps on
+       ``clk_ctl`` at SS, skew 68.1 ps at SS and 46.0 ps at FF, port
+       registers of the intake, replay and memory at a mean of 210.1 ps at
+       SS and 127.5 ps at FF, hold buffers 5.08% of the cell area).
+   * - ``gctx_slow.lib``, ``gctx_fast.lib``, ``gctx_*.spef``
+     - renewed from the spare layout
+   * - ``gctx.gds``
+     - renewed, with the same macros and grid
+   * - slack
+     - +26.3 ps setup at SS and +5.0 ps hold at FF in ``func`` by the
+       sign-off command, estimates as for release 1.0
    * - ``gctx_spare_cells.csv``
      - new: every spare with its cluster, cell, place, orientation and the
        nets on its pins
+
+All release 1.2 figures come from run 20, its release run, and the views
+from ``make spare-handoff`` on the same layout, in ``build/handoff-1.2/``.
 
 Each cluster holds one each of ``INVx2``, ``BUFx2``, ``BUFx3``, ``NAND2x1``,
 ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO21x1``, ``AND2x2``, ``OR2x2``,

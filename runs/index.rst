@@ -179,3 +179,43 @@ the routing reserve. Area is standard-cell area.
      - 0
      - 5,998
      - `release 1.1 <15-release-1.1.rst>`_
+   * - 17
+     - 2045350 to b4ea2a6
+     - release 1.2 spare stage, attempts a to e; whole sign-off of attempt a, SIGNOFF FAIL on frozen logic, skew 80.9 ps
+     - +24.3
+     - 0
+     - +5.2
+     - not kept
+     - 0
+     - 6,161
+     - `spare cells <17-spare-cells.rst>`_
+   * - 18
+     - b9099fd
+     - release 1.2 testbench, 12 runs in both simulators, mutants with seed 11
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release 1.2 testbench <18-bench-1.2.rst>`_
+   * - 19
+     - b4ea2a6
+     - release 1.2, whole sign-off of attempt e with ``--record``, SIGNOFF PASS
+     - +26.3
+     - 0
+     - +5.0
+     - not kept
+     - 0
+     - 6,161
+     - `release 1.2 <20-release-1.2.rst>`_
+   * - 20
+     - ad57fa0
+     - ``make spare-release`` from a clean checkout, SIGNOFF PASS under the release bars; DRC with four more seeds
+     - +26.3
+     - 0
+     - +5.0
+     - not kept
+     - 0 in 159 windows
+     - 6,161
+     - `release 1.2 <20-release-1.2.rst>`_
