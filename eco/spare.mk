@@ -47,11 +47,12 @@ spare-signoff-function: $(SPARE_SOURCES)/applied
 spare-start-check: $(SKIP_BUILD)/final.def
 	python3 scripts/eco_start_check.py --def $< --record eco/skip.sha256
 
-# clusters and their sites, from the legalized release 1.1 layout
+# clusters and their sites, from the legalized release 1.1 layout once it equals the released one
 spare-plan: $(SPARE_BUILD)/spare_cells.tcl
 
-$(SPARE_BUILD)/spare_cells.tcl: $(SKIP_BUILD)/final.def scripts/spare_plan.py $(SPARE_CONTENT)
+$(SPARE_BUILD)/spare_cells.tcl: $(SKIP_BUILD)/final.def scripts/spare_plan.py $(SPARE_CONTENT) eco/skip.sha256
 	@mkdir -p $(SPARE_BUILD)
+	python3 scripts/eco_start_check.py --def $< --record eco/skip.sha256
 	python3 scripts/spare_plan.py --def $< $(SKIP_LEFS) --content $(SPARE_CONTENT) --max-distance 20 \
 	    --out $@ --report $(SPARE_BUILD)/spare_plan.rpt
 
