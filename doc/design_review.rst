@@ -498,16 +498,19 @@ items that release 1.1 left open.
        and would be unscanned functional flops once used.
      - high
      - Each spare flop has ``SE`` on ``scan_en`` and is stitched into the
-       chain ahead of the sink of its own clock leaf that it is nearest to.
-       The chains stay within 10%.
+       chain ahead of the nearest flop of its own clock leaf. The chains
+       stay within 10% (562 to 591 flops).
      - scan flush and figures checks of the release 1.2 run
    * - R2
      - Spare flops with their clocks tied off leave register clock pins
        unclocked, which the constrained-timing check and the hand-off SDC
        check reject.
      - high
-     - Each spare flop hangs on the nearest ungated ``clk`` leaf, beside a
-       sink of it.
+     - Each spare flop hangs on a free-running ``clk`` leaf beside a sink of
+       it: the nearest whose foreseen arrival keeps the skew within its
+       limit less 8 ps. A gated leaf left the spare's next state undecided
+       in equivalence, and the nearest free-running flops put skew at
+       80.9 ps (run 17).
      - clock report and sign-off clock checks of the release 1.2 run
    * - R3
      - The pair-channel regions keep ungrouped cells out, so a channel got

@@ -5,7 +5,7 @@ Run 19 was the whole sign-off of the spare layout of run 17, attempt e, on
 the working build with ``make spare-record`` (commit b4ea2a6). It gave
 SIGNOFF PASS with 29 checks passing and wrote the 16 figures of
 ``gctx-spare`` to ``runs/signoff.csv``. Run 20 is the release run: ``make
-spare-release`` from a clean checkout of commit ad57fa0 rebuilt the release
+spare-release`` from a clean checkout of commit b5752a4 rebuilt the release
 1.0 layout and held it to its released DEF, ran the release 1.1 ECO on it and
 held the result to run 15's DEF, planned and added the spares, wrote the
 release 1.2 views and ran the sign-off command with
@@ -30,10 +30,15 @@ The whole call took 31 minutes. The layout is byte for byte the one that
 run 19 recorded (DEF SHA-256 7a8baf20...), and the record check passed all
 18 of its items against run 19's figures. The lock check had nothing to
 judge, because the clean checkout lay outside the folder that holds the
-locked limits; it passed in run 19 on the same configuration. A first
-release run, of commit 4073be5, failed the sign-off command's macros check
-and was stopped, because nothing in ``make spare-signoff`` built the release
-1.2 sources in a clean checkout. Commit ad57fa0 adds them as a prerequisite.
+locked limits; it passed in run 19 on the same configuration.
+
+Two release runs came before it. The first, of commit 4073be5, failed the
+sign-off command's macros check and was stopped, because nothing in ``make
+spare-signoff`` built the release 1.2 sources in a clean checkout. The
+second, of commit ad57fa0, passed every check in 31 minutes on the same
+layout, but held the rebuilt release 1.1 DEF to its hash only after the
+spare stage had read it. Commit b5752a4 runs that check ahead of the spare
+plan, and run 20 is its release run.
 
 Release 1.1 against release 1.2
 -------------------------------
@@ -114,40 +119,73 @@ Release 1.1 against release 1.2
 Worst paths
 -----------
 
-``make worst-paths`` on run 19's report gives, for ``func``:
+``scripts/worst_paths.py`` on run 19's report gives:
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
+   * - Mode
+     - Check
      - Slack (ps)
      - Start point
      - Endpoint
-   * - setup at SS
+   * - func
+     - setup at SS
      - 26.3
      - ``u_scanner.row_q[1]``
      - ``u_scanner.issue_owner_q[8]``
-   * - setup at SS
+   * - func
+     - setup at SS
      - 26.3
      - ``u_scanner.next_row_q[3]``
      - ``u_scanner.next_row_q[0]``
-   * - hold at FF
+   * - func
+     - hold at FF
      - 5.0
      - ``u_compactor.packed_words_q[455]``
      - ``u_assembler.held_count_q[1]``, scan input
-   * - hold at FF
+   * - func
+     - hold at FF
      - 6.6
      - ``u_compactor.packed_words_q[332]``
      - ``spare_046_flop``, scan input
-   * - hold at FF
+   * - func
+     - hold at FF
      - 7.3
      - ``u_mem.spare_odd_q[220]``
      - ``spare_019_flop``, scan input
+   * - shift
+     - setup at SS
+     - 5,615.4
+     - ``mem_wr_ready``
+     - ``u_mem.u_port_gate.u_cell/ENA``
+   * - shift
+     - setup at SS
+     - 5,621.8
+     - ``mem_wr_ready``
+     - ``u_mem.u_write_address_gate.u_cell/ENA``
+   * - shift
+     - hold at FF
+     - 5.0
+     - ``u_compactor.packed_words_q[455]``
+     - ``u_assembler.held_count_q[1]``, scan input
+   * - shift
+     - hold at FF
+     - 6.6
+     - ``u_compactor.packed_words_q[332]``
+     - ``spare_046_flop``, scan input
+   * - shift
+     - hold at FF
+     - 7.3
+     - ``u_intake.head_data_q[0]``
+     - ``u_replay.port_valid_q``, scan input
 
 The worst setup path is 825.7 ps of data path, 708.1 ps of it in 13 logic
-levels. In ``shift`` the worst setup slack is 5,615.4 ps, from the
-``mem_wr_ready`` input, and the hold ends are those of ``func``, since both
-modes time the scan inputs at FF.
+levels. In ``shift`` the worst setup path is the ``mem_wr_ready`` input to
+a clock gate's enable, 4,000 ps of input delay and 3 logic levels, and the
+hold ends are those of ``func``, since both modes time the scan inputs at
+FF. Two of the five worst hold ends are spare flops' scan inputs, which the
+new hops of the spare stage added.
 
 DRC beyond the sign-off draw
 ----------------------------

@@ -210,7 +210,7 @@ the routing reserve. Area is standard-cell area.
      - 6,161
      - `release 1.2 <20-release-1.2.rst>`_
    * - 20
-     - ad57fa0
+     - b5752a4
      - ``make spare-release`` from a clean checkout, SIGNOFF PASS under the release bars; DRC with four more seeds
      - +26.3
      - 0
