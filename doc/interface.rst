@@ -10,13 +10,17 @@ shadow and replays every register downstream. This document gives what is
 seen at the ports and registers, fully enough to verify the block from it.
 The Garcinia-CTX plan gives the internal structure.
 
-This document describes release 1.1. Release 1.1 adds the drain skip mask
-(`DRAIN_SKIP`), with which you name the downstream stages that a drain
-passes over, for example stages that are power-gated and whose acknowledge
-is clamped. Release 1.0 lacks that register, answers an access to 0x02C
-with SLVERR and drains every stage. Every other rule is the same in both
-releases, and with `DRAIN_SKIP` at 0 release 1.1 behaves exactly as release
-1.0. Text that applies to release 1.1 only is marked "(release 1.1)".
+This document describes releases 1.1 to 1.3. Release 1.1 adds the drain
+skip mask (`DRAIN_SKIP`), with which you name the downstream stages that a
+drain passes over, for example stages that are power-gated and whose
+acknowledge is clamped. Release 1.0 lacks that register, answers an access
+to 0x02C with SLVERR and drains every stage. With `DRAIN_SKIP` at 0 release
+1.1 behaves exactly as release 1.0. Release 1.2 has the function of release
+1.1. Release 1.3 keeps `DRAIN_SKIP` through a reset of the control domain
+alone and clears it only on a reset of both domains together (see
+`Resets`_). Every other rule is the same in all releases. Text marked
+"(release 1.1)" holds from release 1.1 on, and text marked with a list of
+releases holds for those releases only.
 
 All ports are synchronous to `clk` except the AXI4-Lite ports, which are
 synchronous to the control clock `clk_ctl` (every second rising edge of
@@ -336,7 +340,7 @@ In release 1.1 the acknowledge of a skipped stage is not judged while its
 request is low. The block reads two copies of the mask for this:
 
 - the register copy, `DRAIN_SKIP` as written, which `ctl_rst_n` resets
-  to 0, and
+  to 0 in releases 1.1 and 1.2 and leaves as it is in release 1.3, and
 - the command copy, taken with the command, which is in force from the
   rising edge after the one that takes the command until the drain
   sequence is idle again with every request low. That is when the
@@ -354,13 +358,22 @@ acknowledge once its bit is set in `DRAIN_SKIP`. Through `ctl_rst_n` alone
 during a command that skips it, the command copy keeps it unjudged until
 the requests fall, and through `rst_n` alone the register copy does.
 
-After a `ctl_rst_n` that has cleared `DRAIN_SKIP`, a gated stage is judged
-again from the time that no command copy skips it until you write the mask
-again, so write `DRAIN_SKIP` first after the reset. A restore that ends,
-or a wait that times out, while the control domain is in reset or before
-your write, leaves the gated stage judged in that time, and an edge of its
-acknowledge after the control domain leaves reset sets
-`ERROR.DRAIN_PROTOCOL`. Clear that error after the mask is written again.
+In releases 1.1 and 1.2, `ctl_rst_n` alone clears `DRAIN_SKIP`, and a gated
+stage is then judged again from the time that no command copy skips it
+until you write the mask again, so write `DRAIN_SKIP` first after the
+reset. A restore that ends, or a wait that times out, while the control
+domain is in reset or before your write, leaves the gated stage judged in
+that time, and an edge of its acknowledge after the control domain leaves
+reset sets `ERROR.DRAIN_PROTOCOL`. Clear that error after the mask is
+written again.
+
+In release 1.3 the register copy is kept through `ctl_rst_n` alone, so a
+gated stage stays unjudged through it and its acknowledge may toggle at
+any time. Only a reset of both domains together clears `DRAIN_SKIP` (see
+`Resets`_). After such a reset every stage is judged until you write the
+mask, so write `DRAIN_SKIP` before a gated stage's acknowledge moves.
+Read `DRAIN_SKIP` back after `ctl_rst_n`, because a write in flight at the
+reset can have taken effect without a response.
 
 The requests fall together, and `STATUS.HELD` clears, after the last replay
 transfer of a restore, on `CTRL.RELEASE`, at the end of a restore with
@@ -440,8 +453,9 @@ value.
 Fields not listed read 0 and ignore writes. A write to a read-only
 register is answered OKAY and has no effect. `CTRL`, `ERROR`, `BASE_LO`,
 `BASE_HI`, `RESTORE_LENGTH`, `INJECT` and `DRAIN_SKIP` are control
-registers, reset to 0 by `ctl_rst_n`. `STATUS`, `SAVE_LENGTH` and `UNSHADOWED` show main-domain
-state and are reset to 0 by `rst_n`. The page
+registers, reset to 0 by `ctl_rst_n`, except `DRAIN_SKIP` in release 1.3,
+which only a reset of both domains together clears. `STATUS`, `SAVE_LENGTH`
+and `UNSHADOWED` show main-domain state and are reset to 0 by `rst_n`. The page
 map is not a register file with a reset: it is cleared (every entry
 invalid) by the initialization that follows a reset in which both resets
 were asserted together, and a reset of either domain alone leaves it as it
@@ -512,6 +526,15 @@ cycle of the port's clock after the logic behind them, and take it one
 cycle before, so that no port accepts a transfer while the logic behind it
 is in reset. For the AXI4-Lite port that cycle is a `clk_ctl` cycle.
 
+The synchronized copy of a reset is asserted from the second rising edge
+of `clk` after its pin falls up to the second rising edge of `clk` after
+its pin rises. Both resets count as asserted together at a rising edge of
+`clk` after which both synchronized copies are asserted, however short
+that overlap is. Such a reset clears the page map, the count of owed
+read returns and, in release 1.3, `DRAIN_SKIP`, which reads 0 from the
+first `clk_ctl` rising edge after that `clk` edge until it is written
+again.
+
 `rst_n` alone:
 
 - stops a save or restore at once, drops the drain requests and every
@@ -532,7 +555,15 @@ only while both resets are asserted together.
 `ctl_rst_n` alone resets the control registers and holds the AXI4-Lite
 readies low. A save or restore in progress finishes, with the base and
 length that it latched, and a transaction in progress on the AXI4-Lite
-port is lost, so the master must be reset with the port.
+port is lost, so the master must be reset with the port. In release 1.3
+it leaves `DRAIN_SKIP` as it is. A `DRAIN_SKIP` write takes effect at the
+`clk_ctl` edge at which `axi_bvalid` rises for it, which is the edge after
+the one at which its address and data are both transferred, when no
+earlier write response is outstanding. A write for which that edge comes
+at or before the edge at which the control domain enters reset takes
+effect, and its response is lost with the port. In release 1.3 its value
+is kept. A write for which that edge would come later is lost and leaves
+`DRAIN_SKIP` as it was.
 
 Requests that meet
 ------------------
@@ -593,11 +624,25 @@ Requests that meet
    * - Acknowledge of a skipped stage and its low request (release 1.1)
      - Not judged, while either copy of the mask skips the stage. No
        `ERROR.DRAIN_PROTOCOL`.
-   * - `ctl_rst_n` during a command that skips stages (release 1.1)
+   * - `ctl_rst_n` during a command that skips stages (releases 1.1 and
+       1.2)
      - `DRAIN_SKIP` reads 0. The command finishes with its own mask, and
        its skipped stages stay unjudged until its requests fall. If they
        fall before the mask is written again, a gated stage's acknowledge
        edge can set `ERROR.DRAIN_PROTOCOL`.
+   * - `ctl_rst_n` with a gated stage, during a command or while idle
+       (release 1.3)
+     - `DRAIN_SKIP` keeps its value and the gated stage stays unjudged, so
+       its acknowledge edges set no `ERROR.DRAIN_PROTOCOL`.
+   * - `DRAIN_SKIP` write and `ctl_rst_n` (release 1.1)
+     - A write for which `axi_bvalid` rises at or before the edge at which
+       the control domain enters reset takes effect and its response is
+       lost. Later writes are lost. Release 1.3 keeps the value through
+       the reset, releases 1.1 and 1.2 then clear it.
+   * - `rst_n` and `ctl_rst_n` together, for one `clk` cycle or more
+       (release 1.3)
+     - `DRAIN_SKIP` reads 0 and the page map is cleared, at either
+       `ctl_phase`.
    * - `rst_n` during a command that skips stages (release 1.1)
      - The requests fall and the command copy ends. The stages that
        `DRAIN_SKIP` names stay unjudged.
