@@ -177,6 +177,9 @@ include eco/skip.mk
 # release 1.2, spare cells
 include eco/spare.mk
 
+# release 1.3, metal-only ECO on the spares
+include eco/metal.mk
+
 # sign-off command, by group
 SIGNOFF_CONFIG := signoff/gctx.toml
 SIGNOFF_JOBS := 8

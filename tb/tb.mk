@@ -5,7 +5,8 @@ TB_THREADS ?= 4
 TB_PERIOD_NS ?= 0.943
 TB_TIMEOUT ?= 300
 TB_RUNS := tb/runs.txt
-TB_INCLUDES := tb/gctx_tb_tests.svh
+TB_INCLUDE_DIR ?= tb
+TB_INCLUDES := $(TB_INCLUDE_DIR)/gctx_tb_tests.svh
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 TB_FILES = $(RTL_FILES) $(BENCH_FILES)
@@ -32,7 +33,7 @@ VERILATOR_DIR = $(TB_BUILD)/verilator
 VERILATOR_OPTIONS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench \
     --top-module gctx_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
-    --output-split-cfuncs 1000 -Itb -Imacros -Irtl -I.
+    --output-split-cfuncs 1000 -I$(TB_INCLUDE_DIR) -Itb -Imacros -Irtl -I.
 
 $(VERILATOR_DIR)/obj/bench: $(TB_BUILD)/files.f $(TB_FILES) $(TB_INCLUDES)
 	@echo "bench-verilator: building, log $(VERILATOR_DIR)/build.log"
