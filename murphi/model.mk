@@ -34,7 +34,7 @@ $(MODEL_NAMES:%=model-%): model-%: $(MODEL_SOURCE)/%.m model-tool
 	@$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
 	@echo "model $*: checking, at most $(MODEL_SECONDS) s"
 	@start=$$(date +%s); \
-	timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1; status=$$?; \
+	status=0; timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	states=$$(sed -n 's/^[[:space:]]*\([0-9][0-9]*\) states, .*/\1/p' $(MODEL_BUILD)/$*.log); \
 	if [ $$status -eq 124 ]; then \
@@ -60,9 +60,9 @@ model-mutants: model-tool
 	    echo "mutant $$name: the edit did not apply"; failed="$$failed $$name"; continue; \
 	  fi; \
 	  echo "mutant $$name: checking $$base"; \
-	  $(MODEL_RUMUR) --output $$mutant.c $$mutant.m && \
-	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$mutant $$mutant.c -lpthread && \
-	  timeout $(MODEL_SECONDS) $$mutant > $$mutant.log 2>&1; \
+	  { $(MODEL_RUMUR) --output $$mutant.c $$mutant.m && \
+	    $(MODEL_CC) $(MODEL_CFLAGS) -o $$mutant $$mutant.c -lpthread && \
+	    timeout $(MODEL_SECONDS) $$mutant > $$mutant.log 2>&1; } || true; \
 	  if grep -q "error(s) found" $$mutant.log; then \
 	    reason=$$(grep -m 1 -A 2 "error trace for the error" $$mutant.log | sed -n '3s/^[[:space:]]*//p'); \
 	    echo "mutant $$name: caught, $$reason"; \
