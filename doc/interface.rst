@@ -533,7 +533,9 @@ its pin rises. Both resets count as asserted together at a rising edge of
 that overlap is. Such a reset clears the page map, the count of owed
 read returns and, in release 1.3, `DRAIN_SKIP`, which reads 0 from the
 first `clk_ctl` rising edge after that `clk` edge until it is written
-again.
+again. A write that would take effect at that edge is lost. A gated
+stage's acknowledge edge sampled at that edge or later is judged as for a
+stage that no copy skips.
 
 `rst_n` alone:
 
