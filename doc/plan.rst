@@ -862,3 +862,135 @@ moved           0
 nets rerouted   at most 415, five a cluster: its tie net, the new scan link, the scan
                 link that it cuts into, the clock leaf and the scan enable net
 ==============  ====================================================================
+
+Release 1.3 change
+------------------
+
+Release 1.3 keeps ``DRAIN_SKIP`` through a reset of the control domain alone
+and clears it only on a reset of both domains together, as the interface
+specification gives for release 1.3. The change is made in metal alone on the
+release 1.2 layout, with its spare cells, so that the base layers of release
+1.2 stay as they are.
+
+Function
+~~~~~~~~
+
+In the RTL (``eco/rtl-1.3.patch``), ``drain_skip_q`` loses ``ctl_reset`` and
+takes ``skip_clear`` instead, which is ``full_reset`` or a copy of it held one
+more ``clk`` cycle in ``full_reset_q``. ``full_reset`` is a level on ``clk``
+while ``drain_skip_q`` is clocked on ``clk_ctl``, so a one-cycle overlap of the
+resets could fall between ``clk_ctl`` edges. The divider is forced high while
+both resets are asserted, so the held copy always meets a ``clk_ctl`` edge.
+The clear takes priority over a write at the same edge.
+
+Patch
+~~~~~
+
+``scripts/metal_patch.py`` computes the patch from the release 1.3 synthesis
+and the release 1.2 netlist. It takes the registers whose next state differs
+(the 12 ``drain_skip_q`` flops) and the new register (``full_reset_q``), and
+looks for the fewest nets that reach two or more of the changed cones whose
+pins inside those cones can take one new signal each, so that every changed
+register is proved equal to the new synthesis by SMT. A net that reaches one
+register alone would give each bit a cone of its own, so none is rewired.
+Nets are tried from the lowest layers of the release 1.2 wiring up, so that the
+layers above the change keep their masks. On M1 to M3 no rewire serves, and on
+M1 to M4 one does, with c = ``full_reset`` or ``full_reset_q``:
+
+===========================  =================================================  ======  =============
+Net of release 1.2           Function                                           Layers  New signal
+===========================  =================================================  ======  =============
+``_12740_``                  ``ctl_reset``, into the 1.1 patch's two enable     M1-M4   0 (one pin
+                             cells                                                      each)
+``_12807_``                  write strobe 0, into the low byte's enable         M1-M4   strobe and !c
+``_12819_``                  write strobe 1, into the high byte's enable        M1-M4   strobe and !c
+``eco_net_36``               inverted enable of the low byte, 8 data cells      M1-M3   enable_n and !c
+``eco_net_55``               inverted enable of the high byte, 4 data cells     M1-M4   enable_n and !c
+===========================  =================================================  ======  =============
+
+The enables then hold off the write while c is set, and the inverted enables
+drop the held value, so each mask flop takes 0. Sixteen pins move, and two
+further pins of ``_12740_`` stay, because one input at 0 already holds their
+AND term low.
+
+Each new cell takes the nearest cluster with a free cell of its kind, to the
+centre of the pins it drives, among the clusters whose tie net is wired below
+M5. An ``AO21`` whose ``B`` stays on the tie net is an AND gate, so a cluster
+offers two. ``!c`` drives cells across the change and takes an ``AND2x2``
+between them and its tap. Taps are taken on buffered branches of the
+``full_reset`` tree below M5 and never on its root net, which spans the die on
+M1 to M7. No branch with the true polarity stays below M5, so an inverter on a
+branch of ``!full_reset`` gives the flop its data.
+
+===================  ==================  ==========================  ========  ============================================
+Spare                Cell                Function                    Distance  Nets
+===================  ==================  ==========================  ========  ============================================
+``spare_050_tie``    ``TIELOx1``         0 for ``_12740_``'s pins    2.4 um    ``spare_050_lo`` gains ``eco_cell_121/B2``,
+                                                                                   ``eco_cell_131/B2``
+``spare_050_and``    ``AND2x2``          strobe 0 and !c             1.0 um    ``_12807_``, ``metal_skip_clear_n`` in,
+                                                                                   ``metal_kept_1`` out
+``spare_050_ao``     ``AO21x1``          strobe 1 and !c             3.2 um    ``_12819_``, ``metal_skip_clear_n`` in,
+                                                                                   ``metal_kept_2`` out
+``spare_079_and``    ``AND2x2``          low enable_n and !c         6.1 um    ``eco_net_36``, ``metal_skip_clear_n`` in,
+                                                                                   ``metal_kept_3`` out
+``spare_043_and``    ``AND2x2``          high enable_n and !c        6.3 um    ``eco_net_55``, ``metal_skip_clear_n`` in,
+                                                                                   ``metal_kept_4`` out
+``spare_035_and``    ``AND2x2``          !c = !t and !q              16.6 um   ``_24263_``, ``spare_035_scan`` in,
+                                                                                   ``metal_skip_clear_n`` out
+``spare_035_flop``   ``SDFHx1``          ``full_reset_q``            0.8 um    ``metal_full_reset`` in,
+                                                                                   ``spare_035_scan`` out
+``spare_035_inv_c``  ``INVx2``           t, the flop's data          7.0 um    ``_24263_`` in, ``metal_full_reset`` out
+===================  ==================  ==========================  ========  ============================================
+
+Distances are from the centre of the pins that the cell drives. The spare
+flop is already scanned on a free-running ``clk`` leaf, and its ``QN`` stays
+the scan link to the next flop, so the chains are unchanged. ``_24263_`` is
+the output of the inverter ``_41711_`` on the ``full_reset`` branch
+``net1590``. The unused ``B`` input of ``spare_050_ao`` stays tied.
+
+The nets whose pins change are the five above, ``_24263_``, the spare flop's
+scan link ``spare_035_scan``, and the tie nets of clusters 035, 043, 050 and
+079, which lose or gain pins: 11 nets of release 1.2, wired on M1 to M4 (M1 to
+M3 for ``_24263_``, ``eco_net_36``, ``spare_043_lo`` and ``spare_079_lo``).
+Six nets are new.
+
+Masks and routing
+~~~~~~~~~~~~~~~~~
+
+The touched nets use M1 to M4, so V4 to M7 and the supply layers M8 and M9
+are held: ``[frozen] layers`` lists V4, M5, V5, M6, V6, M7, V7, M8, V8 and M9.
+The wires of the touched nets are removed and rebuilt from incremental global
+routes on M2 to M4, with the router's top layer at M4. Every other net is
+held as a special net while the router runs, because the router moves a
+regular net to make way for a new wire even under ``dont_touch``, and
+reroutes a regular net that has wire above its top layer. No cell is added,
+removed, resized or moved, and fill and taps stay as they are.
+
+Timing
+~~~~~~
+
+The new clear path runs from ``clk`` flops (the reset synchronizers and the
+spare flop) to the ``clk_ctl`` mask flops in one ``clk`` period, 943 ps, with
+hold at the same edge. Its longest branch passes the ``full_reset`` tree,
+``!c``, the strobe gate, the enable, its inverter and the inverted-enable
+gate into a mask flop, about 800 ps at SS. No hold fix is planned. If
+sign-off finds a hold miss on a new path, at most two spare ``BUFx2`` cells
+(``buf_a``) of the clusters above may be added on the new nets, and each adds
+one net to the rerouted count.
+
+Goals
+~~~~~
+
+The goals of the ``gctx-metal`` configuration were set from this plan before
+its first sign-off run:
+
+==============  ==================================================================
+Figure          Goal
+==============  ==================================================================
+cells added     0
+cells removed   0
+resized         0
+moved           0
+nets rerouted   at most 17, the 11 nets of release 1.2 whose pins change and the 6
+                new nets
+==============  ==================================================================

@@ -100,6 +100,142 @@ $(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.def flow/gds_merge.py
 	    || { tail -5 $(METAL_BUILD)/gds_merge.log; exit 1; }
 	@tail -1 $(METAL_BUILD)/gds_merge.log
 
+# frozen-layout exceptions and held layers from the stage's record, for the sign-off configuration
+# The committed list must equal the one that the build writes.
+METAL_FROZEN := signoff/gctx-metal-frozen.toml
+METAL_KEEP := $(addprefix -o ,$(addprefix $(METAL_BUILD)/,final.odb final.def final.v final.gds final.stamp))
+
+.PHONY: metal-frozen-list metal-frozen-check metal-nets metal-masks metal-handoff metal-pictures metal-eco-check \
+    metal-eqcheck metal-eqcheck-1.2 metal-own-checks metal-signoff metal-release metal-record metal-drc-seeds
+
+metal-frozen-list: $(METAL_BUILD)/final.def
+	python3 scripts/metal_frozen.py --record $(METAL_BUILD)/metal_record.txt --out $(METAL_FROZEN)
+
+metal-frozen-check: $(METAL_BUILD)/final.def
+	@python3 scripts/metal_frozen.py --record $(METAL_BUILD)/metal_record.txt --out $(METAL_BUILD)/frozen.toml
+	@if cmp -s $(METAL_BUILD)/frozen.toml $(METAL_FROZEN); then echo "metal-frozen-check: $(METAL_FROZEN) is current"; \
+	else diff $(METAL_FROZEN) $(METAL_BUILD)/frozen.toml | head -10; \
+	    echo "metal-frozen-check: $(METAL_FROZEN) differs from the stage's record, run make metal-frozen-list"; exit 1; fi
+
+# every net against the start: only the touched nets changed, none of them on a held layer
+METAL_HELD = $(shell sed -n 's/^layers = \[\(.*\)\]/\1/p' $(METAL_FROZEN) | tr -d '" ' )
+
+metal-nets: $(METAL_BUILD)/final.def
+	python3 scripts/metal_nets.py --start $(SPARE_BUILD)/final.def --final $< --record $(METAL_BUILD)/metal_record.txt \
+	    --held "$(METAL_HELD)"
+
+# changed masks, layer by layer between the release 1.2 and 1.3 GDS; a base layer fails it
+metal-masks: $(METAL_HANDOFF)/gctx_changed_masks.csv
+
+$(METAL_HANDOFF)/gctx_changed_masks.csv: $(METAL_BUILD)/final.gds $(SPARE_BUILD)/final.gds scripts/mask_diff.py
+	$(PYTHON_EXE) scripts/mask_diff.py --start $(SPARE_BUILD)/final.gds --final $(METAL_BUILD)/final.gds --out $@
+
+# hand-off views of release 1.3 by the release 1.0 recipes, the spare list with the used spares
+# marked, and the changed masks
+# The recipes take the final layout as given (-o), so views older than it are removed first.
+metal-handoff: $(METAL_BUILD)/final.gds
+	@if [ -e $(METAL_HANDOFF)/gctx.lef ] && [ $(METAL_HANDOFF)/gctx.lef -ot $(METAL_BUILD)/final.def ]; then \
+	    echo "metal-handoff: views older than the layout, written again"; rm -rf $(METAL_HANDOFF) $(METAL_HANDOFF)_work; fi
+	$(MAKE) --no-print-directory handoff FLOW_BUILD=$(METAL_BUILD) HANDOFF=$(METAL_HANDOFF) \
+	    HANDOFF_WORK=$(METAL_HANDOFF)_work $(METAL_KEEP)
+	python3 scripts/spare_list.py --def $(METAL_BUILD)/final.def --content $(SPARE_CONTENT) \
+	    --record $(METAL_BUILD)/metal_record.txt --out $(METAL_HANDOFF)/gctx_spare_cells.csv
+	$(MAKE) --no-print-directory metal-masks
+
+metal-pictures: $(METAL_BUILD)/final.gds
+	@for picture in $(METAL_BUILD)/layout.png $(METAL_BUILD)/layout_routed.png; do \
+	    if [ -e $$picture ] && [ $$picture -ot $(METAL_BUILD)/final.def ]; then rm $$picture; fi; done
+	$(MAKE) --no-print-directory layout-pictures FLOW_BUILD=$(METAL_BUILD) $(METAL_KEEP)
+
+# power grid and abstract of release 1.3 against those of release 1.2
+metal-eco-check: $(METAL_BUILD)/final.def
+	$(ECO_CHECK) --start-def $(SPARE_BUILD)/final.def --def $(METAL_BUILD)/final.def \
+	    --start-lef $(SPARE_HANDOFF)/gctx.lef --lef $(METAL_HANDOFF)/gctx.lef
+
+# equivalence of the release 1.3 netlist with the release 1.3 RTL, by the team's checker
+metal-eqcheck: $(METAL_SOURCES)/applied $(METAL_BUILD)/final.v
+	$(call run_eco_equivalence,$(METAL_BUILD)/final.v,$(METAL_RTL),$(SKIP_BUILD)/synth/stages,$(realpath $(METAL_BUILD))/eqcheck)
+
+# the same netlist against the release 1.2 RTL, which must differ at the DRAIN_SKIP registers alone
+metal-eqcheck-1.2: $(SPARE_SOURCES)/applied $(METAL_BUILD)/final.v
+	$(call run_eco_difference,$(METAL_BUILD)/final.v,$(SPARE_RTL),$(SKIP_BUILD)/synth/stages,$(realpath $(METAL_BUILD))/eqcheck-1.2,u_axi.drain_skip_q)
+
+# own checks on the release 1.3 layout and RTL
+metal-own-checks: $(METAL_SOURCES)/applied $(METAL_BUILD)/final.gds
+	$(MAKE) --no-print-directory own-checks RTL_FILES="$(METAL_RTL)" CHECK_NETLIST=$(METAL_BUILD)/final.v \
+	    CHECK_DEF=$(METAL_BUILD)/final.def CHECK_SYNTH_NETLIST=$(METAL_BUILD)/synth/gctx.v \
+	    CHECK_CHAINS=$(METAL_BUILD)/scan_chains.txt CHECK_BUILD=$(BUILD)/checks-1.3
+
+# release 1.3 sign-off: the starts rebuilt and held to releases 1.0, 1.1 and 1.2, the metal stage,
+# the views, the command and the own checks, each run even after another has failed
+metal-signoff: metal-sources metal-final metal-handoff metal-pictures
+	@status=0; \
+	$(MAKE) --no-print-directory skip-start-check || status=1; \
+	$(MAKE) --no-print-directory spare-start-check || status=1; \
+	$(MAKE) --no-print-directory metal-start-check || status=1; \
+	$(MAKE) --no-print-directory metal-frozen-check || status=1; \
+	$(MAKE) --no-print-directory metal-nets || status=1; \
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(WORST_PATHS) $(SIGNOFF_OUT)/gctx-metal --out $(METAL_BUILD)/worst_paths.rst || status=1; \
+	$(MAKE) --no-print-directory clock-report FLOW_BUILD=$(METAL_BUILD) $(METAL_KEEP) || status=1; \
+	$(SPARE_CHECK) --def $(METAL_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory spare-handoff || status=1; \
+	$(MAKE) --no-print-directory metal-eco-check || status=1; \
+	$(MAKE) --no-print-directory metal-eqcheck || status=1; \
+	$(MAKE) --no-print-directory metal-eqcheck-1.2 || status=1; \
+	$(MAKE) --no-print-directory metal-own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "metal-signoff: some checks failed, see signoff/pending"; exit 1; fi; \
+	echo "metal-signoff: every check passed"
+
+# release 1.3 under the release bars
+metal-release:
+	$(MAKE) --no-print-directory metal-signoff SIGNOFF_FLAGS=--release
+
+# the sign-off command's figures of the release 1.3 layout, written to runs/signoff.csv
+metal-record: $(METAL_SOURCES)/applied $(METAL_BUILD)/final.gds
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+# DRC of the release 1.3 layout on the windows of more seeds, counted over all runs
+metal-drc-seeds: $(METAL_BUILD)/final.gds
+	@status=0; for seed in $(DRC_SEEDS); do \
+	    signoff run $(METAL_CONFIG) --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
+	        --out $(SIGNOFF_OUT)/metal_drc_seed$$seed || status=1; \
+	done; \
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(METAL_BUILD)/final.def $(SIGNOFF_OUT)/gctx-metal \
+	    $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/metal_drc_seed$(seed)) || status=1; \
+	exit $$status
+
+# bad cases of the release 1.3 checks, for continuous integration
+# A copy of a standard cell's GDS with one more shape on Active must fail the mask list, and the
+# placed layout against a copy with one net's connections changed must fail the net check.
+.PHONY: metal-masks-bad metal-nets-bad metal-frozen-bad metal-ci
+metal-masks-bad:
+	@mkdir -p $(CHECK_BUILD)
+	@$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    cell = layout.cell("INVx1_ASAP7_75t_R"); cell.shapes(layout.layer(11, 0)).insert(db.Box(0, 0, 100, 100)); \
+	    cell.shapes(layout.layer(20, 0)).insert(db.Box(0, 0, 100, 100)); layout.write(sys.argv[2])' \
+	    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(CHECK_BUILD)/masks_bad.gds
+	$(call expect_failure,$(PYTHON_EXE) scripts/mask_diff.py --start $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+	    --final $(CHECK_BUILD)/masks_bad.gds --top INVx1_ASAP7_75t_R --out $(CHECK_BUILD)/masks_bad.csv,metal-masks-bad)
+
+metal-nets-bad: $(FLOW_BUILD)/placed.odb
+	@mkdir -p $(CHECK_BUILD)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index("\nNETS"); \
+	    match = re.compile(r"^(\s*- \S+ \( \S+ \S+ \))", re.M).search(text, start); \
+	    open(sys.argv[2], "w").write(text[:match.end()] + " ( PIN scan_en )" + text[match.end():])' \
+	    $(FLOW_BUILD)/placed.def $(CHECK_BUILD)/nets_bad.def
+	$(call expect_failure,python3 scripts/metal_nets.py --start $(FLOW_BUILD)/placed.def --final $(CHECK_BUILD)/nets_bad.def \
+	    --record tests/cases/metal_record.txt --held "M5 M6 M7 M8 M9",metal-nets-bad)
+
+metal-frozen-bad:
+	$(call expect_failure,python3 scripts/metal_frozen.py --record tests/cases/metal_record_bad.txt \
+	    --out $(CHECK_BUILD)/metal_frozen_bad.toml,metal-frozen-bad)
+
+# release 1.3 in continuous integration: the function checks of its bench, and the bad cases of
+# its own checks
+metal-ci: metal-signoff-function metal-masks-bad metal-nets-bad metal-frozen-bad
+	@echo "metal-ci: passed"
+
 endif
 endif
 endif

@@ -9,12 +9,8 @@ source $::env(METAL_PATCH)
 puts "metal: [llength $metal_connections] connections on [llength $metal_spares] spare cells,\
     routed up to $metal_top_layer"
 
-# keep the touched nets below the held layers
-# A lower top layer for the detailed router would reroute every net above it and shut in the pins
-# above it, so the global routes of the touched nets are bounded instead, and the router keeps to
-# their layers.
+# keep the global routes of the touched nets below the held layers
 set_routing_layers -signal M2-$metal_top_layer
-set_global_routing_layer_adjustment M[expr {[string range $metal_top_layer 1 end] + 1}]-M9 1.0
 
 # record the start cells and nets
 global_route -start_incremental
@@ -77,8 +73,10 @@ foreach net [$block getNets] {
 puts "metal: $rerouted nets to route"
 global_route -end_incremental -guide_file $out_dir/metal.guide
 
-# hold every other net as a special net, so that the router can take the top layer of the change
-# A top layer below a regular net's wire would have the router route that net anew.
+# hold every other net as a special net while the touched nets are routed below the held layers
+# A regular net, even under dont_touch, is moved to make way, and the router routes a regular net
+# anew where its wire lies above the top layer. It takes a guide's layers as a hint only, so the
+# top layer itself must be lowered.
 set held_nets {}
 foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $touched_nets [$net getName]]} {
@@ -131,9 +129,13 @@ puts "metal: every start cell kept its master, place and orientation"
 
 # record the change
 set record [open $out_dir/metal_record.txt w]
+foreach name $metal_registers {
+    puts $record "register $name"
+}
 foreach entry $metal_spares {
     puts $record "used [lindex $entry 0] [lindex $entry 1]"
 }
+puts $record "top $metal_top_layer"
 foreach entry $moved_pins {
     puts $record "moved [join $entry]"
 }

@@ -42,7 +42,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF of the released layout")
     parser.add_argument("--final", required=True, help="DEF of the changed layout")
     parser.add_argument("--record", required=True, help="record of the metal stage, which lists the touched nets")
-    parser.add_argument("--held", required=True, help="layers that no changed wire may use, comma separated")
+    parser.add_argument("--held", required=True, help="layers that no changed wire may use, by comma or space")
     arguments = parser.parse_args()
 
     # read the touched nets and both layouts
@@ -51,7 +51,7 @@ def main():
     if not touched:
         print(f"metal nets: FAILED: {arguments.record} lists no touched net")
         return 1
-    held = set(arguments.held.split(","))
+    held = set(arguments.held.replace(",", " ").split())
     print(f"metal nets: {len(touched)} touched nets, held layers {' '.join(sorted(held))}")
     start = read_nets(arguments.start)
     final = read_nets(arguments.final)

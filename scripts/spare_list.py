@@ -35,8 +35,17 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the final layout")
     parser.add_argument("--content", required=True, help="roles and cells of one spare cluster")
     parser.add_argument("--out", required=True, help="CSV file to write")
+    parser.add_argument("--record", help="record of a metal-only change, whose used spares are marked")
     args = parser.parse_args()
     tag = "spare list"
+
+    # read the spares that a metal-only change used
+    used = None
+    if args.record:
+        used = {line.split()[1] for line in pathlib.Path(args.record).read_text().splitlines()
+                if line.startswith("used ")}
+        if not used:
+            raise spare_check.CheckError(f"{args.record} names no used spare")
 
     # read the spare instances
     roles = spare_check.read_content(args.content)
@@ -70,13 +79,19 @@ def main():
             master, (x, y), orient, _ = layout.components[name]
             connections = " ".join(f"{pin}={net}" for pin, net in sorted(pins[name]))
             rows.append([cluster, name, master, f"{x / layout.scale:.{digits}f}", f"{y / layout.scale:.{digits}f}",
-                         orient, connections])
+                         orient, connections] + ([] if used is None else ["yes" if name in used else "no"]))
     output = pathlib.Path(args.out)
     output.parent.mkdir(parents=True, exist_ok=True)
     with output.open("w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["cluster", "instance", "cell", "x_um", "y_um", "orientation", "connections"])
+        writer.writerow(["cluster", "instance", "cell", "x_um", "y_um", "orientation", "connections"]
+                        + ([] if used is None else ["used"]))
         writer.writerows(rows)
+    if used is not None:
+        missing = sorted(used - set(spares))
+        if missing:
+            raise spare_check.CheckError(f"used spares not in the layout: {', '.join(missing)}")
+        print(f"{tag}: {len(used)} spares marked as used")
     print(f"{tag}: {len(rows)} rows written to {args.out}")
     print(f"{tag}: passed")
     return 0

@@ -1,6 +1,6 @@
 # Garcinia-CTX release 1.3 sign-off, metal-only ECO on the release 1.2 spares
 
-include = ["signoff/gctx.limits.toml"]
+include = ["signoff/gctx.limits.toml", "signoff/gctx-metal-frozen.toml"]
 design = "eco/metal-design.json"
 name = "gctx-metal"
 
@@ -62,3 +62,43 @@ reason = "every beat is 32-byte aligned, so byte address bits 4:0 are 0 by the i
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "the control registers are 32-bit words and the interface specification ignores address bits 1:0"
+
+# the release 1.2 layout is the start, and only metal changes
+# The exceptions and held layers, written from the stage's record, are the DRAIN_SKIP flops, whose
+# next state the patch changes, the used spare cells, which take new inputs and drive new nets, and
+# every layer above the top layer of the touched nets. Every other cell keeps its logic.
+[frozen]
+start = "build/spare/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree", "logic"]
+reason = "the patch moves pins only: the DRAIN_SKIP flops get a new clear from the used spare cells, which take new inputs and drive new nets, and no wire on V4 or above is touched, since every touched net is wired on M1 to M4 in the start layout and is routed there again"
+
+# size of the change, set from the plan before the first sign-off run: no cell added, removed,
+# resized or moved, and only the 11 nets of the start whose pins change and the 6 new nets routed
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 17
+
+# faults on the new clear term, each of which the bench must catch
+[[fault]]
+patch = "tests/cases/fault_skip_clear_unheld.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_skip_control_reset.patch"
+fails = "bench"
