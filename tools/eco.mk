@@ -36,3 +36,30 @@ define run_eco_equivalence
 	    || status=$$?; tail -5 $(4).log | sed 's/^/eqcheck: /'; \
 	    if [ $$status -ne 0 ]; then echo "eqcheck: failed with exit $$status"; exit 1; fi
 endef
+
+# equivalence of a netlist with another netlist, scan held off: the golden netlist, the candidate,
+# the macro boxes of an RTL reference, the work folder, and the used spare flops of the candidate
+# with the registers that they hold (INSTANCE=REGISTER)
+define run_gate_equivalence
+	@echo "eqcheck: $(EQUIV_TOOL), $(2) against $(1), log $(4).log"
+	@rm -rf $(4) && mkdir -p $(4)/in
+	@python3 tools/eqcheck_job.py --netlist $(2) --golden $(1) --boxes $(3) --out $(4) --threads $(TOOL_THREADS) \
+	    $(addprefix --rename ,$(5)) $(EQUIV_LIBS)
+	@status=0; cd $(4) && $(EQUIV_TOOL) --config job.yaml > $(4).log 2>&1 \
+	    || status=$$?; tail -5 $(4).log | sed 's/^/eqcheck: /'; \
+	    if [ $$status -ne 0 ]; then echo "eqcheck: failed with exit $$status"; exit 1; fi
+endef
+
+# a netlist against another netlist, register by register, where the run must find exactly the
+# planned change: the golden netlist, the candidate, the macro boxes, the work folder, and the
+# patterns of the registers whose next state may differ
+define run_gate_difference
+	@echo "eqcheck: $(EQUIV_TOOL), $(2) against $(1) register by register, log $(4).log"
+	@rm -rf $(4) && mkdir -p $(4)/in
+	@python3 tools/eqcheck_job.py --netlist $(2) --golden $(1) --boxes $(3) --out $(4) --threads $(TOOL_THREADS) \
+	    --paired $(EQUIV_LIBS)
+	@status=0; cd $(4) && $(EQUIV_TOOL) --config job.yaml > $(4).log 2>&1 \
+	    || status=$$?; tail -3 $(4).log | sed 's/^/eqcheck: /'; \
+	    if [ $$status -ne 1 ]; then echo "eqcheck: ended with exit $$status, where the change must show as exit 1"; exit 1; fi
+	@python3 tools/eqcheck_points.py --report $(4)/report.json $(addprefix --allow ,$(5))
+endef

@@ -29,14 +29,62 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=1200)
-    parser.add_argument("--findings", required=True, help="findings of the reference")
+    parser.add_argument("--findings", help="findings of the reference")
+    parser.add_argument("--golden", help="a gate-level golden netlist in place of the RTL reference")
+    parser.add_argument("--boxes", help="the macro boxes of the reference, for a gate-level golden")
+    parser.add_argument("--paired", action="store_true",
+                        help="compare a gate-level golden register by register, to list every difference")
+    parser.add_argument("--rename", action="append", default=[], metavar="INSTANCE=REGISTER",
+                        help="a used spare flop and the register that it holds")
     parser.add_argument("libraries", nargs="+")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
     netlist = strip_scan_outputs(pathlib.Path(args.netlist).read_text())
+
+    # name each used spare flop after the register that it holds, as synthesis names a plain flop,
+    # since the checker pairs registers by name and finds no partner for a flop of another name
+    for pair in args.rename:
+        instance, register = pair.split("=", 1)
+        register += "$_DFF_P_"
+        netlist, count = re.subn(rf"^(\s*\w+\s+){re.escape(instance)}(\s*\()", rf"\1\\{register} \2", netlist,
+                                 flags=re.M)
+        if count != 1:
+            sys.exit(f"eqcheck job: {count} instances named {instance} in the netlist")
+        print(f"eqcheck job: {instance} named {register} in the checker's copy")
     (out / "in" / "net.v").write_text(netlist)
     print(f"eqcheck job: {args.netlist} with scan_out taken off, {len(args.libraries)} libraries")
+    libraries = ", ".join(f"'{library}'" for library in args.libraries)
+
+    # a netlist against a netlist: both read as cells, with the macros as boxes
+    if args.golden:
+        if not args.boxes:
+            sys.exit("eqcheck job: a gate-level golden needs --boxes")
+        golden = strip_scan_outputs(pathlib.Path(args.golden).read_text())
+        (out / "in" / "golden.v").write_text(golden)
+        (out / "in" / "boxes.v").write_text(pathlib.Path(args.boxes).read_text())
+        print(f"eqcheck job: golden {args.golden} with scan_out taken off")
+        job = f"""input_paths:
+  - ['in/golden.v', 'in/boxes.v']
+  - ['in/net.v', 'in/boxes.v']
+verilog_design1_top: 'gctx'
+verilog_design2_top: 'gctx'
+liberty_files: [{libraries}]
+{"registers: paired" if args.paired else "mode: replace"}
+max_reported_differences: 200
+golden_x: free
+coarse_cells: false
+clock: ['clk']
+control_rule: off
+constants: {{scan_en: 0}}
+threads: {args.threads}
+budget_wall_s: {args.wall}
+report_json: 'report.json'
+"""
+        (out / "job.yaml").write_text(job)
+        return
+    if not args.findings:
+        sys.exit("eqcheck job: an RTL reference needs --findings")
 
     # An x that the RTL leaves open may take any value in the netlist.
     kinds = {line.split()[0] for line in pathlib.Path(args.findings).read_text().splitlines() if line.strip()}
@@ -44,7 +92,6 @@ def main():
     golden_x = "dont_care" if open_values else "free"
     print(f"eqcheck job: golden_x {golden_x}" + (f", the RTL leaves {', '.join(open_values)}" if open_values else ""))
 
-    libraries = ", ".join(f"'{library}'" for library in args.libraries)
     job = f"""input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
