@@ -199,7 +199,7 @@ signoff-early: $(FLOW_BUILD)/placed.odb
 # continuous integration: the test command that the README names
 ci: test-model signoff-function ci-flow eqcheck check-floorplan-bad signoff-early check-figures own-checks-bad clock-report-bad worst-paths-bad \
     handoff-sdc-written-bad skip-model skip-patch-placed eco-patch-bad skip-start-check-bad skip-eco-check-bad \
-    spare-ci
+    spare-ci metal-model metal-ci
 	@echo "ci: passed"
 
 # static IR drop of the placed design
@@ -209,16 +209,17 @@ ir: $(FLOW_BUILD)/ir.rpt
 $(FLOW_BUILD)/ir.rpt: $(FLOW_BUILD)/placed.odb flow/ir.tcl flow/setup.tcl flow/settings.tcl signoff/gctx.limits.toml
 	$(call run_analysis,ir,$(FLOW_BUILD)/placed.odb)
 
-# full sign-off from a clean checkout: release 1.0, then release 1.1 on top of it, then
-# release 1.2 on top of that
+# full sign-off from a clean checkout: release 1.0, then each later release on top of the one
+# before
 .PHONY: signoff signoff-1.0
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory skip-signoff || status=1; \
 	$(MAKE) --no-print-directory spare-signoff || status=1; \
+	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see signoff/pending"; exit 1; fi; \
-	echo "signoff: releases 1.0, 1.1 and 1.2 signed off"
+	echo "signoff: releases 1.0, 1.1, 1.2 and 1.3 signed off"
 
 # release 1.0: every stage to GDS, the views, the command and the own checks
 # Every part runs even after one has failed, so that one call reports all misses.

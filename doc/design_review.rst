@@ -608,3 +608,68 @@ items that release 1.1 left open.
        copy. A directed sequence pulses every acknowledge before the first
        command after each reset and reads ``ERROR`` exactly.
      - ``test=drain_skip``, also from all-ones and random starts
+
+Release 1.3: drain skip mask kept through a control reset, metal-only
+---------------------------------------------------------------------
+
+The release 1.3 change was reviewed against the requirements, the whole plan
+and the released design, for faults at resets, errors and mode changes and
+in the metal-only build (rows M1 to M4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - ``full_reset`` is a level on ``clk`` and ``drain_skip_q`` is clocked
+       on ``clk_ctl``. With ``rst_n`` released between edges 5 and 6 and
+       ``ctl_rst_n`` falling between edges 4 and 5, ``full_reset`` is high
+       only from edge 6 to edge 7, no ``clk_ctl`` edge samples it, and the
+       page map is cleared while ``DRAIN_SKIP`` keeps its value at one
+       ``ctl_phase``.
+     - medium
+     - The clear is ``full_reset`` or its copy held one more ``clk`` cycle
+       on a spare flop. The divider is forced high while both resets are
+       asserted, so the held copy meets a ``clk_ctl`` edge.
+     - ``test=drain_skip`` with overlaps of one to six cycles at each
+       ``ctl_phase``, and a sign-off fault with the hold removed
+   * - M2
+     - The drain model's assumption "gated stage skipped" discarded every
+       state in which no copy of the mask skips the gated stage, and it left
+       out both resets together, so the release 1.1 model passed the
+       release 1.3 rule too.
+     - medium
+     - The release 1.3 model clears the mask only on both resets, takes
+       ``ctl_rst_n`` alone at any time with a gated stage, and keeps the
+       assumption only from a reset of both domains to the next mask write.
+       A mutant that clears the mask on ``ctl_rst_n`` alone fails.
+     - ``make metal-murphi``
+   * - M3
+     - A mask write taken at the ``clk_ctl`` edge before the control domain
+       enters reset updates ``drain_skip_q`` one edge later, with its
+       response cleared. In release 1.1 the reset then cleared the register,
+       and in release 1.3 it keeps the new value, against the bench monitor,
+       which applied a write only when ``axi_bvalid`` rose with ``ctl_rst_n``
+       high.
+     - medium
+     - The specification gives the outcome: a write for which
+       ``axi_bvalid`` rises at or before the edge at which the control
+       domain enters reset takes effect and its response is lost, and later
+       ones are lost. The bench follows it.
+     - ``test=drain_skip``, a write at each offset of ``ctl_rst_n``
+   * - M4
+     - The new clear runs from ``clk`` flops to ``clk_ctl`` flops in 943 ps
+       with same-edge hold, not in the 1,886 ps of the control domain, and
+       ``full_reset``'s tree spans the die on M1 to M7, so a tap on its root
+       would reroute it on every layer.
+     - low
+     - The path is budgeted as ``clk`` to ``clk_ctl``. Taps are taken on
+       buffered branches, the patch keeps its touched nets on M1 to M4, the
+       held layers follow them, and a hold fix may use spare buffers only,
+       bounded in the plan.
+     - slack, frozen and goals of the release 1.3 run

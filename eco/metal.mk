@@ -152,13 +152,23 @@ metal-eco-check: $(METAL_BUILD)/final.def
 	$(ECO_CHECK) --start-def $(SPARE_BUILD)/final.def --def $(METAL_BUILD)/final.def \
 	    --start-lef $(SPARE_HANDOFF)/gctx.lef --lef $(METAL_HANDOFF)/gctx.lef
 
-# equivalence of the release 1.3 netlist with the release 1.3 RTL, by the team's checker
-metal-eqcheck: $(METAL_SOURCES)/applied $(METAL_BUILD)/final.v
-	$(call run_eco_equivalence,$(METAL_BUILD)/final.v,$(METAL_RTL),$(SKIP_BUILD)/synth/stages,$(realpath $(METAL_BUILD))/eqcheck)
+# equivalence of the release 1.3 netlist with the release 1.3 RTL, by the team's checker, in two
+# steps: the RTL against its synthesis, then the synthesis against the final netlist
+# The used spare flop is named after the register that it holds in the checker's copy, from the
+# stage's record. The direct comparison of RTL and final netlist found no relation between the
+# registers and ended undecided.
+METAL_HOLDS = $(shell sed -n 's/^holds \(\S*\) \(\S*\)$$/\1=\2/p' $(METAL_BUILD)/metal_record.txt)
 
-# the same netlist against the release 1.2 RTL, which must differ at the DRAIN_SKIP registers alone
-metal-eqcheck-1.2: $(SPARE_SOURCES)/applied $(METAL_BUILD)/final.v
-	$(call run_eco_difference,$(METAL_BUILD)/final.v,$(SPARE_RTL),$(SKIP_BUILD)/synth/stages,$(realpath $(METAL_BUILD))/eqcheck-1.2,u_axi.drain_skip_q)
+metal-eqcheck: $(METAL_SOURCES)/applied $(METAL_BUILD)/final.v
+	$(call run_eco_equivalence,$(METAL_BUILD)/synth/gctx.v,$(METAL_RTL),$(METAL_BUILD)/synth/stages,$(realpath $(METAL_BUILD))/eqcheck-synth)
+	@if [ -z "$(METAL_HOLDS)" ]; then echo "metal-eqcheck: the stage's record names no used spare flop"; exit 1; fi
+	$(call run_gate_equivalence,$(METAL_BUILD)/synth/gctx.v,$(METAL_BUILD)/final.v,$(realpath $(METAL_BUILD))/eqcheck-synth/in/ref.v.boxes,$(realpath $(METAL_BUILD))/eqcheck,$(METAL_HOLDS))
+
+# the release 1.3 netlist against the release 1.2 netlist, which release 1.2 proved equal to its
+# RTL, register by register: only the DRAIN_SKIP flops and the used spare flop may differ
+metal-eqcheck-1.2: $(SPARE_BUILD)/final.v $(METAL_BUILD)/final.v
+	@if [ ! -e $(METAL_BUILD)/eqcheck-synth/in/ref.v.boxes ]; then $(MAKE) --no-print-directory metal-eqcheck; fi
+	$(call run_gate_difference,$(SPARE_BUILD)/final.v,$(METAL_BUILD)/final.v,$(realpath $(METAL_BUILD))/eqcheck-synth/in/ref.v.boxes,$(realpath $(METAL_BUILD))/eqcheck-1.2,'u_axi.drain_skip_q[[]*' $(firstword $(subst =, ,$(METAL_HOLDS))))
 
 # own checks on the release 1.3 layout and RTL
 metal-own-checks: $(METAL_SOURCES)/applied $(METAL_BUILD)/final.gds
@@ -208,7 +218,7 @@ metal-drc-seeds: $(METAL_BUILD)/final.gds
 # bad cases of the release 1.3 checks, for continuous integration
 # A copy of a standard cell's GDS with one more shape on Active must fail the mask list, and the
 # placed layout against a copy with one net's connections changed must fail the net check.
-.PHONY: metal-masks-bad metal-nets-bad metal-frozen-bad metal-ci
+.PHONY: metal-masks-bad metal-nets-bad metal-frozen-bad metal-eqcheck-points-bad metal-ci
 metal-masks-bad:
 	@mkdir -p $(CHECK_BUILD)
 	@$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
@@ -231,9 +241,14 @@ metal-frozen-bad:
 	$(call expect_failure,python3 scripts/metal_frozen.py --record tests/cases/metal_record_bad.txt \
 	    --out $(CHECK_BUILD)/metal_frozen_bad.toml,metal-frozen-bad)
 
+# A report in which a register outside the change differs must fail the difference check.
+metal-eqcheck-points-bad:
+	$(call expect_failure,python3 tools/eqcheck_points.py --report tests/cases/eqcheck_points_bad.json \
+	    --allow 'u_axi.drain_skip_q[[]*',metal-eqcheck-points-bad)
+
 # release 1.3 in continuous integration: the function checks of its bench, and the bad cases of
 # its own checks
-metal-ci: metal-signoff-function metal-masks-bad metal-nets-bad metal-frozen-bad
+metal-ci: metal-signoff-function metal-masks-bad metal-nets-bad metal-frozen-bad metal-eqcheck-points-bad
 	@echo "metal-ci: passed"
 
 endif

@@ -131,9 +131,10 @@ spare-frozen-bad:
 	$(call expect_failure,python3 scripts/spare_frozen.py --record tests/cases/spare_record_bad.txt \
 	    --out $(CHECK_BUILD)/spare_frozen_bad.toml,spare-frozen-bad)
 
-# release 1.2 in continuous integration: the function checks of its bench, and the bad cases of
-# its own checks
-spare-ci: spare-signoff-function spare-check-bad spare-frozen-bad
+# release 1.2 in continuous integration: the bad cases of its own checks
+# Its bench's function checks run by hand (make spare-signoff-function), since release 1.3's
+# take their place in continuous integration.
+spare-ci: spare-check-bad spare-frozen-bad
 	@echo "spare-ci: passed"
 
 # hand-off views of release 1.2, by the release 1.0 recipes on the spare layout

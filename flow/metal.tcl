@@ -135,6 +135,7 @@ foreach name $metal_registers {
 foreach entry $metal_spares {
     puts $record "used [lindex $entry 0] [lindex $entry 1]"
 }
+puts $record "holds $metal_holds"
 puts $record "top $metal_top_layer"
 foreach entry $moved_pins {
     puts $record "moved [join $entry]"

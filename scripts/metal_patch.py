@@ -481,7 +481,7 @@ def main():
     lines += [f"    {{{instance} {pin} {net}}}" for instance, pin, net in connections]
     lines += ["}", "set metal_registers {"]
     lines += [f"    {{{base_name(register)}}}" for register in registers]
-    lines += ["}", "set metal_spares {"]
+    lines += ["}", f"set metal_holds {{{flop} {base_name(new_register)}}}", "set metal_spares {"]
     lines += [f"    {{{name} {kind}}}" for name, kind, function, gap in used if kind != "TIE"]
     lines.append("}")
     Path(arguments.out).write_text("\n".join(lines) + "\n")

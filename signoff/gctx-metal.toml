@@ -65,12 +65,13 @@ reason = "the control registers are 32-bit words and the interface specification
 
 # the release 1.2 layout is the start, and only metal changes
 # The exceptions and held layers, written from the stage's record, are the DRAIN_SKIP flops, whose
-# next state the patch changes, the used spare cells, which take new inputs and drive new nets, and
-# every layer above the top layer of the touched nets. Every other cell keeps its logic.
+# next state the patch changes, the used spare flop, which now holds the full reset, and every layer
+# above the top layer of the touched nets. The used spare gates take new inputs and drive new nets
+# inside the cones of those flops, which the logic check judges at the flops.
 [frozen]
 start = "build/spare/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree", "logic"]
-reason = "the patch moves pins only: the DRAIN_SKIP flops get a new clear from the used spare cells, which take new inputs and drive new nets, and no wire on V4 or above is touched, since every touched net is wired on M1 to M4 in the start layout and is routed there again"
+reason = "the patch moves pins only: the DRAIN_SKIP flops get a new clear from the used spare cells, the used spare flop holds the full reset one more clk cycle, and no wire on V4 or above is touched, since every touched net is wired on M1 to M4 in the start layout and is routed there again"
 
 # size of the change, set from the plan before the first sign-off run: no cell added, removed,
 # resized or moved, and only the 11 nets of the start whose pins change and the 6 new nets routed
