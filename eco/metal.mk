@@ -211,7 +211,8 @@ metal-drc-seeds: $(METAL_BUILD)/final.gds
 	    signoff run $(METAL_CONFIG) --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
 	        --out $(SIGNOFF_OUT)/metal_drc_seed$$seed || status=1; \
 	done; \
-	$(PYTHON_EXE) scripts/drc_windows.py --def $(METAL_BUILD)/final.def $(SIGNOFF_OUT)/gctx-metal \
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(METAL_BUILD)/final.def --record $(METAL_BUILD)/metal_record.txt \
+	    $(SIGNOFF_OUT)/gctx-metal \
 	    $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/metal_drc_seed$(seed)) || status=1; \
 	exit $$status
 

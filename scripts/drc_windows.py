@@ -41,6 +41,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs that ran drc")
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the layout, for its die")
+    parser.add_argument("--record", help="record of a metal-only change, whose touched nets are located")
     args = parser.parse_args()
 
     text = pathlib.Path(args.def_path).read_text()
@@ -76,6 +77,31 @@ def main():
               f"{len(windows)} windows, {len(new)} not in an earlier run")
     print(f"drc windows: {len(every)} of {columns * rows} windows checked in all "
           f"({100 * len(every) / (columns * rows):.0f}%)")
+
+    # windows that the wiring of the touched nets reaches, and which of them were checked
+    if args.record:
+        touched = {line.split()[1] for line in pathlib.Path(args.record).read_text().splitlines()
+                   if line.startswith("net ")}
+        start = text.index("\nNETS")
+        reached = set()
+        found = set()
+        for match in re.finditer(r"^\s*- (\S+) (.*?);\s*$", text[start:text.index("END NETS", start)], re.M | re.S):
+            if match.group(1) not in touched:
+                continue
+            found.add(match.group(1))
+            x = y = 0
+            routing = re.sub(r"RECT\s*\([^)]*\)", " ", match.group(2).split("+ ROUTED", 1)[-1])
+            for point in re.finditer(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", routing):
+                x = x if point.group(1) == "*" else int(point.group(1))
+                y = y if point.group(2) == "*" else int(point.group(2))
+                reached.add((int(x / scale / (die[0] / columns)), int(y / scale / (die[1] / rows))))
+        if found != touched:
+            print(f"drc windows: touched nets missing from the DEF: {' '.join(sorted(touched - found))}")
+            failed = True
+        checked = sorted(reached & every)
+        print(f"drc windows: the {len(touched)} touched nets reach {len(reached)} windows (column, row of "
+              f"{WINDOW_UM:.0f} um): {' '.join(f'{c},{r}' for c, r in sorted(reached))}")
+        print(f"drc windows: {len(checked)} of them checked: {' '.join(f'{c},{r}' for c, r in checked)}")
     if failed:
         print("drc windows: FAILED")
         sys.exit(1)
