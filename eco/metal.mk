@@ -152,6 +152,21 @@ metal-eco-check: $(METAL_BUILD)/final.def
 	$(ECO_CHECK) --start-def $(SPARE_BUILD)/final.def --def $(METAL_BUILD)/final.def \
 	    --start-lef $(SPARE_HANDOFF)/gctx.lef --lef $(METAL_HANDOFF)/gctx.lef
 
+# abstract and timing model of release 1.3 against release 1.2's: the LEF equal line for line, and
+# the same pins, arcs and tables in each corner's Liberty, with the largest change reported
+.PHONY: metal-views-check metal-views-check-bad
+metal-views-check: $(METAL_HANDOFF)/gctx.lef
+	@if cmp -s $(SPARE_HANDOFF)/gctx.lef $(METAL_HANDOFF)/gctx.lef; then echo "metal-views-check: gctx.lef equals release 1.2's"; \
+	else echo "metal-views-check: FAILED: gctx.lef differs from release 1.2's"; exit 1; fi
+	@for corner in slow fast; do \
+	    python3 scripts/lib_compare.py --start $(SPARE_HANDOFF)/gctx_$$corner.lib --final $(METAL_HANDOFF)/gctx_$$corner.lib \
+	    || exit 1; done
+
+# A model that lacks one arc of the start must fail the comparison.
+metal-views-check-bad:
+	$(call expect_failure,python3 scripts/lib_compare.py --start tests/cases/lib_start.lib \
+	    --final tests/cases/lib_arc_dropped_bad.lib,metal-views-check-bad)
+
 # equivalence of the release 1.3 netlist with the release 1.3 RTL, by the team's checker, in two
 # steps: the RTL against its synthesis, then the synthesis against the final netlist
 # The used spare flop is named after the register that it holds in the checker's copy, from the
@@ -191,6 +206,7 @@ metal-signoff: metal-sources metal-final metal-handoff metal-pictures
 	$(SPARE_CHECK) --def $(METAL_BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory spare-handoff || status=1; \
 	$(MAKE) --no-print-directory metal-eco-check || status=1; \
+	$(MAKE) --no-print-directory metal-views-check || status=1; \
 	$(MAKE) --no-print-directory metal-eqcheck || status=1; \
 	$(MAKE) --no-print-directory metal-eqcheck-1.2 || status=1; \
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
@@ -249,7 +265,8 @@ metal-eqcheck-points-bad:
 
 # release 1.3 in continuous integration: the function checks of its bench, and the bad cases of
 # its own checks
-metal-ci: metal-signoff-function metal-masks-bad metal-nets-bad metal-frozen-bad metal-eqcheck-points-bad
+metal-ci: metal-signoff-function metal-masks-bad metal-nets-bad metal-frozen-bad metal-eqcheck-points-bad \
+    metal-views-check-bad
 	@echo "metal-ci: passed"
 
 endif
