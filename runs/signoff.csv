@@ -15,6 +15,22 @@ gctx,setup_slack_ns,0.023131
 gctx,synth_cells,26518
 gctx,timed_endpoints,40352
 gctx,wire_length_um,329607
+gctx-metal,bench_full_restore_cycles,4096
+gctx-metal,bench_full_save_cycles,544
+gctx-metal,bench_save_start_cycles,15
+gctx-metal,cell_area_um2,6161.29
+gctx-metal,core_area_um2,27970.9
+gctx-metal,die_area_um2,30051.7
+gctx-metal,excepted_endpoints,8
+gctx-metal,exceptions,6
+gctx-metal,hold_slack_ns,0.005018
+gctx-metal,max_delays_ns,10.943
+gctx-metal,period_ns,0.943
+gctx-metal,power_mw,130.968
+gctx-metal,setup_slack_ns,0.026264
+gctx-metal,synth_cells,26793
+gctx-metal,timed_endpoints,40660
+gctx-metal,wire_length_um,353077
 gctx-skip,bench_full_restore_cycles,4096
 gctx-skip,bench_full_save_cycles,544
 gctx-skip,bench_save_start_cycles,15
