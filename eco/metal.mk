@@ -90,7 +90,10 @@ $(METAL_BUILD)/final.odb $(METAL_BUILD)/final.def $(METAL_BUILD)/final.v &: expo
 $(METAL_BUILD)/final.odb $(METAL_BUILD)/final.def $(METAL_BUILD)/final.v &: $(METAL_BUILD)/patch.tcl \
         $(SPARE_BUILD)/final.odb flow/metal.tcl $(BACKEND_SETUP)
 	$(call run_eco_stage,flow/metal.tcl,$(SPARE_BUILD)/final.odb,$(METAL_BUILD))
-	@grep -h '^metal: ' $(METAL_BUILD)/metal.log | grep -v 'new net' || true
+	@grep -h '^metal: ' $(METAL_BUILD)/metal.log | grep -v 'new net\|chain' || true
+	@if cmp -s $(SPARE_BUILD)/scan_chains.txt $(METAL_BUILD)/scan_chains.txt; then \
+	    echo "metal: the scan chains equal release 1.2's"; \
+	else echo "metal: the scan chains differ from release 1.2's"; rm -f $(METAL_BUILD)/final.def; exit 1; fi
 
 $(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.def flow/gds_merge.py
 	python3 flow/gds_merge.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -127,6 +127,10 @@ if {$changed || [llength [$block getInsts]] != [dict size $start_places]} {
 }
 puts "metal: every start cell kept its master, place and orientation"
 
+# trace the chains again, which must equal release 1.2's
+source [file dirname [info script]]/scan_trace.tcl
+write_scan_chains $out_dir/scan_chains.txt "metal"
+
 # record the change
 set record [open $out_dir/metal_record.txt w]
 foreach name $metal_registers {
