@@ -149,6 +149,10 @@ metal-pictures: $(METAL_BUILD)/final.gds
 	@for picture in $(METAL_BUILD)/layout.png $(METAL_BUILD)/layout_routed.png; do \
 	    if [ -e $$picture ] && [ $$picture -ot $(METAL_BUILD)/final.def ]; then rm $$picture; fi; done
 	$(MAKE) --no-print-directory layout-pictures FLOW_BUILD=$(METAL_BUILD) $(METAL_KEEP)
+	$(LAYOUT_PICTURE) --def $(METAL_BUILD)/final.def --out $(METAL_BUILD)/layout_used.png \
+	    --record $(METAL_BUILD)/metal_record.txt
+	$(LAYOUT_PICTURE) --def $(METAL_BUILD)/final.def --out $(METAL_BUILD)/layout_change.png --routed \
+	    --record $(METAL_BUILD)/metal_record.txt
 
 # power grid and abstract of release 1.3 against those of release 1.2
 metal-eco-check: $(METAL_BUILD)/final.def

@@ -63,6 +63,11 @@ REGISTER_FILL = "#6f8fbf"
 SPARE_FILL = "#e0301e"
 SPARE_FRAME = "#7a1008"
 SPARE_GROWTH = 1.2
+USED_FILL = "#ffd400"
+USED_FRAME = "#101010"
+USED_GROWTH = 2.4
+REROUTED_FILL = "#ff00c8"
+REROUTED_GROWTH = 0.35
 ROUTED_CELL_FILL = "#eceef1"
 ROUTED_MACRO_FRAME = "#101010"
 LABEL_COLOR = "#1a1a1a"
@@ -148,6 +153,7 @@ def read_def_floor(path):
 
 def read_def_layout(path, lef_paths, routed):
     config = db.LEFDEFReaderConfiguration()
+    config.net_property_name = 2
     config.lef_files = [str(lef) for lef in lef_paths]
     config.read_lef_with_def = False
     config.via_cellname_prefix = VIA_PREFIX
@@ -188,10 +194,11 @@ def macro_group(name):
     return None
 
 
-def collect_instances(layout, masters):
+def collect_instances(layout, masters, used_names=()):
     top = layout.top_cell()
     macros, cells, registers, strays = [], [], [], []
     spares = {}
+    used = []
     skipped = 0
     for instance in top.each_inst():
         master = instance.cell.name
@@ -212,6 +219,8 @@ def collect_instances(layout, masters):
         elif kind == "CORE" and SPARE.match(instance.property(1) or ""):
             cluster = SPARE.match(instance.property(1))[1]
             spares[cluster] = spares.get(cluster, db.Box()) + box
+            if instance.property(1) in used_names:
+                used.append(box)
         elif kind == "CORE":
             (registers if REGISTER.match(master) else cells).append(box)
         else:
@@ -232,7 +241,9 @@ def collect_instances(layout, masters):
         problems.append("macro in no group: " + ", ".join(strays))
     if problems:
         raise PictureError("; ".join(problems))
-    return macros, cells, registers, skipped, list(spares.values())
+    if len(used) != len(used_names):
+        raise PictureError(f"{len(used_names)} used spares named, {len(used)} found")
+    return macros, cells, registers, skipped, list(spares.values()), used
 
 
 def collect_pins(layout, die):
@@ -375,7 +386,7 @@ def draw_legend(canvas, entries, left, middle, label_layer):
         x += size.width() + um(5.0)
 
 
-def draw(die, core, macros, cells, registers, pins, regions, routing, spares):
+def draw(die, core, macros, cells, registers, pins, regions, routing, spares, used=(), rerouted=None):
     canvas = Canvas()
     routed = routing is not None
 
@@ -392,6 +403,8 @@ def draw(die, core, macros, cells, registers, pins, regions, routing, spares):
                                        width=3 if routed else 2)
                    for group, (_, frame) in MACRO_STYLE.items()}
     spare_layer = canvas.layer("spare clusters", fill=SPARE_FILL, frame=SPARE_FRAME)
+    rerouted_layer = canvas.layer("rerouted nets", fill=REROUTED_FILL)
+    used_layer = canvas.layer("used spares", fill=USED_FILL, frame=USED_FRAME, width=2)
     halo_layer = canvas.layer("halo", fill="#ffffff")
     label_layer = canvas.layer("labels", fill=LABEL_COLOR)
     pin_layers = {name: canvas.layer(f"{name} pins", fill=color) for name, _, color in INTERFACES}
@@ -416,6 +429,12 @@ def draw(die, core, macros, cells, registers, pins, regions, routing, spares):
     for name, region in (routing or {}).items():
         canvas.add(wire_layers[name], region)
 
+    # mark the rerouted nets and the used spares of a metal-only change, grown to show
+    if rerouted is not None:
+        canvas.add(rerouted_layer, rerouted.sized(um(REROUTED_GROWTH)))
+    for box in used:
+        canvas.add(used_layer, db.Region(box.enlarged(um(USED_GROWTH), um(USED_GROWTH))))
+
     # draw the macros
     for _, group, box in macros:
         canvas.add(macro_fill[group], db.Region(box))
@@ -430,6 +449,10 @@ def draw(die, core, macros, cells, registers, pins, regions, routing, spares):
         entries = [("logic cells", cell_layer), ("registers", register_layer), ("tile regions", region_layer)]
     if spares:
         entries.append(("spare clusters", spare_layer))
+    if used:
+        entries.append(("used spares", used_layer))
+    if rerouted is not None:
+        entries.append(("rerouted nets", rerouted_layer))
     legend_middle = die.bottom - um(PIN_LENGTH + 3.0 + TEXT_HEIGHT + LEGEND_HEIGHT / 2)
     draw_legend(canvas, entries, die.left, legend_middle, label_layer)
     return canvas
@@ -470,6 +493,9 @@ def main():
     parser.add_argument("--lef-dir", type=pathlib.Path)
     parser.add_argument("--routed", action="store_true", help="also draw the signal routing")
     parser.add_argument("--width", type=int, help="picture width in pixels")
+    parser.add_argument("--record", type=pathlib.Path,
+                        help="record of a metal-only change, whose used spares are marked, and with --routed its "
+                             "rerouted nets")
     arguments = parser.parse_args()
     started = time.monotonic()
 
@@ -496,7 +522,17 @@ def main():
         if abs(layout.dbu - DBU) > 1e-9:
             raise PictureError(f"DEF database unit is {layout.dbu} um, expected {DBU}")
 
-        macros, cells, registers, skipped, spares = collect_instances(layout, masters)
+        used_names, touched = set(), set()
+        if arguments.record:
+            for line in arguments.record.read_text().splitlines():
+                words = line.split()
+                if len(words) >= 2 and words[0] == "used":
+                    used_names.add(words[1])
+                elif len(words) == 2 and words[0] == "net":
+                    touched.add(words[1])
+            if not used_names or not touched:
+                raise PictureError(f"{arguments.record} names no used spare or no touched net")
+        macros, cells, registers, skipped, spares, used = collect_instances(layout, masters, used_names)
         say(f"{len(macros)} macros in {len({group for _, group, _ in macros})} kinds, "
             f"{len(cells) + len(registers)} standard cells ({len(registers)} registers), "
             f"{skipped} fill and tap cells left out")
@@ -521,7 +557,22 @@ def main():
                 raise PictureError("no routing on " + ", ".join(missing))
             say("routing shapes: " + ", ".join(f"{name} {routing[name].count()}" for name, _ in ROUTING_LAYERS))
 
-        canvas = draw(die, core, macros, cells, registers, pins, regions, routing, spares)
+        # gather the wires of the touched nets, by the net name that each routing shape carries
+        rerouted = None
+        if arguments.record and arguments.routed:
+            rerouted = db.Region()
+            found = set()
+            for layer in layout.layer_indexes():
+                for shape in layout.top_cell().shapes(layer).each():
+                    net = shape.property(2)
+                    if net in touched and not shape.is_text():
+                        rerouted.insert(shape.polygon)
+                        found.add(net)
+            say(f"{len(used)} used spares, {len(found)} of {len(touched)} touched nets have wires")
+            if not found:
+                raise PictureError("no wire of a touched net found")
+
+        canvas = draw(die, core, macros, cells, registers, pins, regions, routing, spares, used, rerouted)
         target = db.DBox(die.enlarged(um(MARGIN), um(MARGIN))) * DBU
         target.bottom -= LEGEND_HEIGHT + 2.0
         width = arguments.width or (1600 if arguments.routed else 1200)
