@@ -12,7 +12,7 @@ pairs and AXI4-Lite slave. The ports and protocols are given in the
 Garcinia-CTX interface specification. The figures below are those of run 11,
 the signed-off layout of release 1.0 on the 2:1 die, unless a row names
 another run. Runs 09 to 11 built the same layout, and their figures are
-equal. The sections on releases 1.1 and 1.2 give what those releases
+equal. The sections on releases 1.1 to 1.3 give what those releases
 change.
 
 
@@ -137,6 +137,77 @@ metal-only change:
 #. Route the changed nets on M1 to M7 with every other net held, and check
    the result with ``[frozen]`` keeping ``base_layers``, so that the sign-off
    command shows the base layers unchanged.
+
+
+Release 1.3
+-----------
+
+Release 1.3 keeps ``DRAIN_SKIP`` through a reset of the control domain alone
+and clears it only when both resets are asserted together, so a stage that
+software has gated stays unjudged through ``ctl_rst_n`` alone and no longer
+sets ``ERROR.DRAIN_PROTOCOL`` after it. Software that writes the mask after
+every reset needs no change. Read ``DRAIN_SKIP`` back after ``ctl_rst_n``,
+because a write in flight at the reset can take effect without a response.
+The interface specification gives the rules. Release 1.3 is a metal-only
+change on the release 1.2 layout: it uses seven spare cells and the tie
+cell of one cluster, and changes the masks of M2, M3, M4 and the vias V1 to
+V3 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View or figure
+     - Release 1.3
+   * - base layers (wells, fins, gates, active, implants, local interconnect,
+       V0) and M1
+     - unchanged: every shape of the GDS equals release 1.2's
+   * - masks
+     - changed: M2, V1, V2, M3, V3 and M4, listed in
+       ``gctx_changed_masks.csv``. V4 to M9 are unchanged.
+   * - outline, pins, pin order, LEF
+     - unchanged: ``gctx.lef`` equals release 1.2's line for line
+   * - power grid and supply pins
+     - unchanged: every supply wire of the DEF equals release 1.2's
+   * - register map
+     - unchanged, ``DRAIN_SKIP`` with the release 1.3 reset rule
+   * - ``gctx.v``
+     - renewed: no cell added, removed, resized or moved. 16 pins of 14
+       cells moved, seven spare cells connected, 17 nets changed (6 of
+       them new)
+   * - scan chains
+     - unchanged: the used spare flop keeps its scan links, and
+       ``gctx_scan_chains.txt`` equals release 1.2's
+   * - clock tree
+     - unchanged, with the figures of release 1.2
+   * - ``gctx_slow.lib``, ``gctx_fast.lib``
+     - renewed from the release 1.3 layout with the same pins, arcs and
+       tables. The largest change is in the clock-to-output of
+       ``axi_rdata[1]``, 2.85 ps later at SS and 1.25 ps at FF, from the
+       coupling of the new wires near its output net. Time the top again
+       with the new models.
+   * - ``gctx_*.spef``
+     - renewed from the release 1.3 layout
+   * - ``gctx_func.sdc``, ``gctx_shift.sdc``
+     - unchanged
+   * - slack
+     - +26.3 ps setup at SS and +5.0 ps hold at FF in ``func`` by the
+       sign-off command, as in release 1.2, estimates as for release 1.0
+   * - ``gctx_spare_cells.csv``
+     - a column ``used`` marks the seven spares that release 1.3 uses
+
+The new clear path runs from ``clk`` flops to the ``clk_ctl`` flops of the
+mask within one ``clk`` period. It stays inside the block, so the port
+budgets are unchanged. The used spares are ``spare_035_flop``,
+``spare_035_inv_c``, ``spare_035_and``, ``spare_050_and``,
+``spare_050_ao``, ``spare_079_and``, ``spare_043_and`` and the tie cell
+``spare_050_tie``, whose net now also holds one input of each of two
+enable cells low. Clusters 035, 043, 050 and 079 therefore have fewer free
+cells of those kinds for a later fix. The plan's section on the release 1.3
+change lists each spare's function and nets.
+
+All release 1.3 figures come from run 22, its release run, and the views
+from ``make metal-handoff`` on the same layout, in ``build/handoff-1.3/``.
 
 
 Outline and placement

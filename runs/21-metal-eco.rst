@@ -1,10 +1,10 @@
 Run 21: drain skip mask kept through a control reset, in metal
-=============================================================
+==============================================================
 
 The metal stage moves pins of the release 1.2 layout, which make rebuilt and
 held to the DEF of run 20 (``make metal-start-check``, SHA-256
-7a8baf20...), onto eight spare cells, and routes only the nets whose pins
-change. The attempts below each changed one decision of the patch, the
+7a8baf20...), onto seven spare cells and one tie cell, and routes only the
+nets whose pins change. The attempts below each changed one decision of the patch, the
 spare mapping or the routing, and were judged by the stage's timing, the
 rerouted-net check and the first whole sign-off run.
 
@@ -22,8 +22,8 @@ on M1 to M7 in release 1.2, so every signal layer would have changed.
 The search now tries nets that reach two or more cones, the nets wired on
 the lowest layers first. On M1 to M3 the one net there served no rewire, and
 on M1 to M4, of 32,767 rewires of five nets, two were proved. The patch
-takes the one with a tie cell in place of a gate (``plan.rst``, Release 1.3
-change): the write strobes and the 1.1 patch's inverted enables take !c, and
+takes the one with a tie cell in place of a gate (the plan, section Release
+1.3 change): the write strobes and the 1.1 patch's inverted enables take !c, and
 one pin of each enable's ``ctl_reset`` pair is tied low. 16 pins move, every
 touched net is wired on M1 to M4, and V4 to M9 can be held.
 
