@@ -521,7 +521,9 @@ the sixth rising edge of `clk` after `rst_n` falls at the latest. The
 control domain is in reset from the second rising edge of `clk_ctl` after
 `ctl_rst_n` falls, which is the third or the fourth rising edge of `clk`.
 From that edge on the AXI4-Lite readies are low, and before it they behave
-as outside reset. The readies of a port leave their reset one
+as outside reset. A transfer can still take place at that edge, because the
+readies fall after it, and a transaction whose address, data or read request
+is transferred at that edge is lost. The readies of a port leave their reset one
 cycle of the port's clock after the logic behind them, and take it one
 cycle before, so that no port accepts a transfer while the logic behind it
 is in reset. For the AXI4-Lite port that cycle is a `clk_ctl` cycle.

@@ -219,3 +219,13 @@ the routing reserve. Area is standard-cell area.
      - 0 in 159 windows
      - 6,161
      - `release 1.2 <20-release-1.2.rst>`_
+   * - 21
+     - af093d0
+     - release 1.3, metal stage and whole sign-off with ``--record``, SIGNOFF PASS after the frozen exceptions were named by register
+     - +26.3
+     - 0
+     - +5.0
+     - not kept
+     - 0
+     - 6,161
+     - `metal ECO <21-metal-eco.rst>`_
