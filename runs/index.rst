@@ -229,3 +229,13 @@ the routing reserve. Area is standard-cell area.
      - 0
      - 6,161
      - `metal ECO <21-metal-eco.rst>`_
+   * - 22
+     - 2feaac2
+     - ``make metal-release`` from a clean checkout, SIGNOFF PASS under the release bars with the lock judged; DRC with four more seeds
+     - +26.3
+     - 0
+     - +5.0
+     - not kept
+     - 0 in 159 windows
+     - 6,161
+     - `release 1.3 <22-release-1.3.rst>`_
