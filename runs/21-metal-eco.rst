@@ -82,8 +82,8 @@ layers::
 Equivalence
 -----------
 
-eqcheck ended undecided (exit 2, "no relation between the registers was
-found") on the final netlist against the release 1.3 RTL, with the stages
+The equivalence checker ended undecided (exit 2), with no relation found
+between the registers, on the final netlist against the release 1.3 RTL, with the stages
 of the release 1.3 or 1.1 synthesis as hints, with the used spare flop named
 after its register, and with the resets named. The release 1.3 RTL against
 its own synthesis is EQUIVALENT, and that synthesis against the final
