@@ -12,11 +12,14 @@ BACKEND_SETUP := flow/corners.tcl flow/settings.tcl tools/backend.mk tools/tools
 # clock tree, with timing and hold repaired at both corners
 cts: $(FLOW_BUILD)/cts.odb
 
-$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/placed.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/placed.odb $(FUNC_SDC) flow/cts.tcl $(BACKEND_SETUP))
+# A build that adds cells after placement starts the tree from its own stage (CTS_START).
+CTS_START ?= $(FLOW_BUILD)/placed.odb
+
+$(FLOW_BUILD)/cts.stamp: $(CTS_START) FORCE
+	$(call stamp,$(CTS_START) $(FUNC_SDC) flow/cts.tcl flow/scan_reorder.tcl flow/scan_trace.tcl $(BACKEND_SETUP))
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
-	$(call run_backend,flow/cts.tcl,$(FLOW_BUILD)/placed.odb,0)
+	$(call run_backend,flow/cts.tcl,$(CTS_START),0)
 
 # global route, repair, detailed route
 route: $(FLOW_BUILD)/routed.odb

@@ -78,6 +78,17 @@ proc standard_cell_area {} {
     expr {double($area) / $dbu / $dbu}
 }
 
+# free scan_en, so that the shift paths along the chains get hold repair and scan_en a buffer tree
+# At 1.2 GHz half a functional period cannot carry scan_en to every scan flop and clock gate,
+# and sign-off holds it at 0 in the functional mode and times it at 10 ns in shift. With
+# FLOW_SCAN_ENABLE_HOLD_ONLY set, its paths are therefore kept out of setup repair.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    if {[info exists ::env(FLOW_SCAN_ENABLE_HOLD_ONLY)] && $::env(FLOW_SCAN_ENABLE_HOLD_ONLY)} {
+        set_false_path -setup -from [get_ports scan_en]
+    }
+}
+
 # count the endpoints that miss hold at fast, by kind of pin
 proc hold_summary {label} {
     with_output_to_variable text {

@@ -25,9 +25,8 @@ proc behind_gate {net} {
     return 0
 }
 
-# Leave scan_en free, so that the shift paths along the chains get hold repair and scan_en
-# gets a buffer tree. Sign-off times each mode with its own case analysis.
-unset_case_analysis [get_ports scan_en]
+# Leave scan_en free. Sign-off times each mode with its own case analysis.
+free_scan_enable
 
 # move the clk_ctl gate and its enable flop beside the clock port
 # The gate sits near the root, so that the clk_ctl tree starts where the clk trunk starts and
@@ -149,10 +148,17 @@ dict for {group pins} $macro_groups {
 }
 detailed_placement
 
+# order the scan chains by clock leaf
+# With FLOW_SCAN_BY_LEAF set, each chain keeps its flops and takes them leaf by leaf, so that
+# fewer scan hops cross between leaves and need hold buffers.
+if {[info exists ::env(FLOW_SCAN_BY_LEAF)] && $::env(FLOW_SCAN_BY_LEAF)} {
+    source [file dirname [info script]]/scan_reorder.tcl
+}
+
 # time the tree with port budgets from the mean register arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/corners.tcl
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # time the routed layout
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing

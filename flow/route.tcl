@@ -3,8 +3,8 @@
 source [file dirname [info script]]/corners.tcl
 set_propagated_clock [all_clocks]
 
-# Leave scan_en free, as in the clock tree stage, so that hold repair covers the chains.
-unset_case_analysis [get_ports scan_en]
+# Leave scan_en free, as in the clock tree stage.
+free_scan_enable
 
 # route globally
 # Keep a quarter of the tracks for pin access on M2 to M4. M5 to M7 need less, and they are
