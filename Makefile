@@ -180,6 +180,9 @@ include eco/spare.mk
 # release 1.3, metal-only ECO on the spares
 include eco/metal.mk
 
+# release 2.0, the 1.2 GHz grade
+include eco/fast.mk
+
 # sign-off command, by group
 SIGNOFF_CONFIG := signoff/gctx.toml
 SIGNOFF_JOBS := 8
