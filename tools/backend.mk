@@ -45,3 +45,14 @@ define run_clock_arrivals
 	    || { grep -h 'ERROR\|Error' $(2:.tsv=.log) | tail -20; exit 1; }
 	@grep -h '^clock arrivals' $(2:.tsv=.log)
 endef
+
+# worst setup endpoints by class of one stage: the database, the output folder, whether the tree
+# is built, the constraints
+define run_path_classes
+	@mkdir -p $(2)
+	@echo "path classes: $(PNR_TOOL), log $(2)/path_classes.log"
+	@FLOW_OUT=$(2) FLOW_DB=$(1) FLOW_SDC=$(4) FLOW_CLOCKED=$(3) \
+	    $(PNR_TOOL) -exit flow/path_classes.tcl > $(2)/path_classes.log 2>&1 \
+	    || { grep -h 'ERROR\|Error' $(2)/path_classes.log | tail -20; exit 1; }
+	@grep -h '^class\|^gate' $(2)/path_classes.log
+endef
