@@ -200,9 +200,11 @@ signoff-early: $(FLOW_BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # continuous integration: the test command that the README names
-ci: test-model signoff-function ci-flow eqcheck check-floorplan-bad signoff-early check-figures own-checks-bad clock-report-bad worst-paths-bad \
-    handoff-sdc-written-bad skip-model skip-patch-placed eco-patch-bad skip-start-check-bad skip-eco-check-bad \
-    spare-ci metal-model metal-ci
+# The function checks run on the newest design, release 2.0. Release 1.0's RTL and bench are
+# frozen, so their function checks are left to make signoff.
+ci: test-model fast-ci ci-flow eqcheck check-floorplan-bad signoff-early check-figures own-checks-bad clock-report-bad \
+    worst-paths-bad handoff-sdc-written-bad skip-model skip-patch-placed eco-patch-bad skip-start-check-bad \
+    skip-eco-check-bad spare-ci metal-model metal-ci
 	@echo "ci: passed"
 
 # static IR drop of the placed design

@@ -18,15 +18,16 @@ ifeq ($(FLOW_BUILD),$(FAST_BUILD))
 export FLOW_SCAN_ENABLE_HOLD_ONLY := 1
 export FLOW_SCAN_BY_LEAF := 1
 
-# spare clusters planned on the legalized placement
-$(FAST_BUILD)/spare_cells.tcl: $(FAST_BUILD)/placed.odb scripts/spare_plan.py $(SPARE_CONTENT)
-	python3 scripts/spare_plan.py --def $(FAST_BUILD)/placed.def $(SKIP_LEFS) --content $(SPARE_CONTENT) \
-	    --max-distance 20 --start "the release 2.0 placement" --out $@ --report $(FAST_BUILD)/spare_plan.rpt
+# spare clusters planned on the legalized placement, then placed, tied and stitched before the tree
+$(FAST_BUILD)/spare.stamp: $(FAST_BUILD)/placed.odb FORCE
+	$(call stamp,$(FAST_BUILD)/placed.odb scripts/spare_plan.py $(SPARE_CONTENT) flow/spare_place.tcl \
+	    flow/scan_trace.tcl $(BACKEND_SETUP))
 
-# the spares placed, tied and stitched before the clock tree
 $(FAST_BUILD)/spared.odb: export SPARE_CELLS = $(FAST_BUILD)/spare_cells.tcl
-$(FAST_BUILD)/spared.odb: $(FAST_BUILD)/spare_cells.tcl $(FAST_BUILD)/placed.odb flow/spare_place.tcl \
-        flow/scan_trace.tcl $(BACKEND_SETUP)
+$(FAST_BUILD)/spared.odb: $(FAST_BUILD)/spare.stamp
+	python3 scripts/spare_plan.py --def $(FAST_BUILD)/placed.def $(SKIP_LEFS) --content $(SPARE_CONTENT) \
+	    --max-distance 20 --start "the release 2.0 placement" --out $(FAST_BUILD)/spare_cells.tcl \
+	    --report $(FAST_BUILD)/spare_plan.rpt
 	$(call run_backend,flow/spare_place.tcl,$(FAST_BUILD)/placed.odb,0)
 	@grep -h '^spare place: [0-9]\|clusters\|scan flops on' $(FAST_BUILD)/spare_place.log
 endif
@@ -58,7 +59,8 @@ FAST_KEEP := $(addprefix -o ,$(addprefix $(FAST_BUILD)/,final.odb final.def fina
 
 .PHONY: fast-signoff-function fast-paths fast-check-floorplan fast-early fast-eqcheck-placed fast-handoff \
     fast-pictures fast-spare-check fast-abstract-check fast-eqcheck fast-own-checks fast-start-checks \
-    fast-signoff fast-release fast-record fast-drc-seeds fast-abstract-check-bad fast-ci
+    fast-signoff fast-release fast-record fast-drc-seeds fast-abstract-check-bad fast-scan-hold fast-scan-hold-bad \
+    fast-ci
 
 # function checks of release 2.0: the release 1.3 RTL and its locked bench at 833 ps
 fast-signoff-function: fast-sources
@@ -101,6 +103,15 @@ fast-pictures: fast-final
 # spare share and reach on the final layout
 fast-spare-check: fast-final
 	$(SPARE_CHECK) --def $(FAST_BUILD)/final.def
+
+# hold buffers on scan inputs, against release 1.0's
+fast-scan-hold: fast-final
+	python3 scripts/scan_hold.py --netlist $(FLOW_BUILD)/final.v --label "release 1.0"
+	python3 scripts/scan_hold.py --netlist $(FAST_BUILD)/final.v --label "release 2.0"
+
+# A netlist without hold buffers must fail the count.
+fast-scan-hold-bad:
+	$(call expect_failure,python3 scripts/scan_hold.py --netlist tests/cases/eco_start.v,fast-scan-hold-bad)
 
 # the abstract's pins against those of release 1.3
 fast-abstract-check: fast-handoff
@@ -145,6 +156,7 @@ fast-signoff: fast-final fast-handoff fast-pictures
 	$(MAKE) --no-print-directory clock-report FLOW_BUILD=$(FAST_BUILD) FUNC_SDC=$(FAST_SDC) $(FAST_KEEP) || status=1; \
 	$(MAKE) --no-print-directory fast-paths || status=1; \
 	$(MAKE) --no-print-directory fast-spare-check || status=1; \
+	$(MAKE) --no-print-directory fast-scan-hold || status=1; \
 	$(MAKE) --no-print-directory fast-abstract-check || status=1; \
 	$(MAKE) --no-print-directory fast-eqcheck || status=1; \
 	$(MAKE) --no-print-directory fast-own-checks || status=1; \
@@ -174,8 +186,9 @@ fast-drc-seeds: fast-final
 	exit $$status
 
 # release 2.0 in continuous integration: its function checks, its flow through the spares with the
-# floorplan, early and equivalence checks, and the bad case of its abstract check
-fast-ci: fast-signoff-function fast-check-floorplan fast-early fast-eqcheck-placed fast-abstract-check-bad
+# floorplan, early and equivalence checks, and the bad cases of its abstract check and hold count
+fast-ci: fast-signoff-function fast-check-floorplan fast-early fast-eqcheck-placed fast-abstract-check-bad \
+    fast-scan-hold-bad
 	@echo "fast-ci: passed"
 
 endif

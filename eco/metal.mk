@@ -270,10 +270,10 @@ metal-eqcheck-points-bad:
 	$(call expect_failure,python3 tools/eqcheck_points.py --report tests/cases/eqcheck_points_bad.json \
 	    --allow 'u_axi.drain_skip_q[[]*',metal-eqcheck-points-bad)
 
-# release 1.3 in continuous integration: the function checks of its bench, and the bad cases of
-# its own checks
-metal-ci: metal-signoff-function metal-masks-bad metal-nets-bad metal-frozen-bad metal-eqcheck-points-bad \
-    metal-views-check-bad
+# release 1.3 in continuous integration: the bad cases of its own checks
+# Its RTL and bench are release 2.0's, whose function checks take their place in continuous
+# integration (make metal-signoff-function still runs them by hand).
+metal-ci: metal-masks-bad metal-nets-bad metal-frozen-bad metal-eqcheck-points-bad metal-views-check-bad
 	@echo "metal-ci: passed"
 
 endif
