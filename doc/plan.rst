@@ -994,3 +994,117 @@ moved           0
 nets rerouted   at most 17, the 11 nets of release 1.2 whose pins change and the 6
                 new nets
 ==============  ==================================================================
+
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is a faster grade of the same block, for a chip that clocks its
+graphics front end at 1.2 GHz. It carries the release 1.3 function cycle for
+cycle at the ports and drops into the slot of the 1.06 GHz grade: the die,
+the core, the pins and their order, the macros and their places, the edges
+and the layers are release 1.0's. The layout is built anew from synthesis at
+the new period, because an ECO cannot gain 110 ps. Releases 1.0 to 1.3 stay
+as they are and are rebuilt from the same flow library.
+
+Sources and constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is the release 1.3 RTL, the frozen RTL with the release 1.1 and 1.3
+patches, and the testbench is the release 1.3 bench with its runs and
+plusargs. No RTL change was needed: the first placement at 833 ps had no
+endpoint below zero, so ``eco/`` holds no release 2.0 patch and no register
+moves. The design description ``eco/fast-design.json`` names the same files
+with ``clk`` at 0.833 ns.
+
+``constraints/gctx_fast_func.sdc`` is the functional SDC of the 1.06 GHz
+grade with ``clk`` at 833 ps. ``clk_ctl`` follows from the same generated
+clock at 1,666 ps. The uncertainty (28 ps setup, 8 ps hold), the derates (5%
+on cells and nets, 10% on the macros) and the port delays, which come from
+the chip's wires and not from the clock, stay as they are. The resets keep
+their bound of one ``clk`` period, now 833 ps, and ``ctl_phase`` and the
+scan ports keep half a period. The ``shift`` mode is unchanged at 10 ns and
+uses ``constraints/gctx_shift.sdc``.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+==========================================  ==================  ==================
+Budget                                      1.06 GHz            1.2 GHz
+==========================================  ==================  ==================
+register to register at SS                  943 - 28 = 915 ps   833 - 28 = 805 ps
+logic after a macro read                    675 ps less setup   565 ps less setup
+intake and replay ports                     535 ps inside       425 ps inside
+memory ports                                445 ps inside       335 ps inside
+memory port into a clock-gate enable        445 ps less the     335 ps less the
+                                            gate's clock lead   gate's clock lead
+drain ports                                 405 ps inside       295 ps inside
+AXI4-Lite ports                             1,008 ps inside     788 ps inside
+``ctl_phase``                               443.5 ps inside     388.5 ps inside
+``clk`` to ``clk_ctl``                      943 ps              833 ps
+==========================================  ==================  ==================
+
+A clock gate's clock pin is clocked ahead of the registers behind it by the
+delay of the gate and its subtree, so an input port into a gate enable has
+less than the port budget. ``mem_wr_ready`` enables the gates of the port
+data and of the write address and steps ``spare_head_q``, and
+``mem_rsp_valid`` enables the return gate. These endpoints are reported by
+name at placement, after the tree and at sign-off. The plan was to place
+the gates at leaf level beside the south pins, and to turn them into load
+enables on the same registers by an RTL patch if that failed. Neither was
+needed: the placer put the port data gate 7.6 um and the write address gate
+10.3 um above the south edge, and every one of these endpoints kept more than
+60 ps at sign-off (run 24).
+
+Floorplan and synthesis
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is release 1.0's. No placed timing report showed a cause to
+move a macro or a region: every class of paths (scanner, expander,
+compaction network, memory port, staging) kept at least 43 ps at placement.
+Synthesis runs the same script with the 833 ps constraints. It gave 26,902
+cells and 5,166 um2 with the scan flops at the floorplan, 52.2% of the core
+with taps and macros, within the 53% that the unchanged core allows. The
+speed is bought in repair after placement and after the tree.
+
+Flow settings of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade runs the flow library of release 1.0 in its own build folder.
+Three settings differ, each set by a variable that the 1.x builds leave
+unset, so that their rebuilt layouts stay equal to the released ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Setting
+     - Reason
+   * - ``scan_en`` out of setup repair (``FLOW_SCAN_ENABLE_HOLD_ONLY``)
+     - The back end frees ``scan_en`` so that the chains get hold repair. In
+       the functional mode its budget of half a period, 416.5 ps, cannot
+       reach 9,000 scan flops and 100 clock gates, so repair chased paths
+       that sign-off never times: it holds ``scan_en`` at 0 in ``func`` and
+       times it at 10 ns in ``shift``.
+   * - spares before the tree
+     - The spare clusters of release 1.2, with the same plan script and
+       content, are placed on the legalized placement before the tree, and
+       each spare flop joins the ``clk`` net beside its neighbours, so that
+       the tree builder gives it a short branch of a planned leaf.
+   * - chains ordered by clock leaf (``FLOW_SCAN_BY_LEAF``)
+     - After the tree each chain keeps its flops and takes them leaf by leaf,
+       leaves in the order of their mean place along the chain. A scan hop
+       inside a leaf needs no hold buffer, so fewer hops cross leaves.
+
+Targets
+~~~~~~~
+
+Every target of the 1.06 GHz grade holds at the new period. The locked limits
+of the grade (``signoff/gctx-fast.limits.toml``) hold the ceiling at 54,000
+synthesized cells, the die at 30,000 to 30,100 um2, the throughput goals in
+cycles and the macro powers scaled to 1.2 GHz (3.4 mW a state bank, 6.8 mW a
+staging buffer, 1.7 mW each for the bitmap and the map). The sign-off
+configuration ``signoff/gctx-fast.toml`` keeps the pins, the pin order and
+the outline of the release 1.0 layout that make rebuilds and holds to its
+released DEF, and the abstract's pins are held to release 1.3's by a recorded
+digest.
