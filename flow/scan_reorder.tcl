@@ -15,7 +15,7 @@ proc scan_out_load {net port} {
             continue
         }
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
             continue
         }
         set frontier [list [[$inst findITerm Y] getNet]]
@@ -30,7 +30,7 @@ proc scan_out_load {net port} {
             }
             foreach load [$next getITerms] {
                 set cell [$load getInst]
-                if {[$load isInputSignal] && [regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
+                if {[$load isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$cell getMaster] getName]]} {
                     lappend frontier [[$cell findITerm Y] getNet]
                 }
             }
@@ -129,7 +129,7 @@ set buffers_removed 0
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]
             || [string match spare_* [$inst getName]]} {
             continue
         }

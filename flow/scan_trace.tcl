@@ -23,7 +23,7 @@ proc next_flop {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 foreach pin [$inst getITerms] {
                     if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
                         lappend nets [$pin getNet]

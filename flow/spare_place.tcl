@@ -100,7 +100,7 @@ dict for {cluster members} $clusters {
 
 # trace the chains again
 source [file dirname [info script]]/scan_trace.tcl
-write_scan_chains $out_dir/scan_chains.txt "spare place"
+write_scan_chains $out_dir/scan_chains_spared.txt "spare place"
 
 # connect the supplies of the new cells
 global_connect

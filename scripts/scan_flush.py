@@ -176,7 +176,7 @@ def trace_chains(netlist, directions, chain_count=CHAIN_COUNT):
             return None
         if re.match(r"^(BUF|HB)", master):
             return 0
-        if re.match(r"^INV", master):
+        if re.match(r"^(CK)?INV", master):
             return 1
         return None
 
@@ -255,7 +255,7 @@ def enable_faults(netlist, directions, port="scan_en"):
             instance = source[0]
             if re.match(r"^(BUF|HB)", masters[instance]):
                 net = netlist.instances[instance][1].get("A")
-            elif re.match(r"^INV", masters[instance]):
+            elif re.match(r"^(CK)?INV", masters[instance]):
                 net, inversions = netlist.instances[instance][1].get("A"), inversions + 1
             else:
                 break
