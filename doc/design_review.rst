@@ -673,3 +673,74 @@ in the metal-only build (rows M1 to M4).
        held layers follow them, and a hold fix may use spare buffers only,
        bounded in the plan.
      - slack, frozen and goals of the release 1.3 run
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+The plan for the 1.2 GHz grade was reviewed against the requirements, the
+whole plan, the grade's limits and the locked testbench, with the budgets
+recomputed at 833 ps against the release 1.0 sign-off timing at SS (rows F1 to
+F5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - ``mem_wr_ready`` enables the clock gates of the port data and the
+       write address and steps ``spare_head_q``. A gate's clock runs about
+       110 ps ahead of the mean register arrival, so with release 1.0's
+       delays these endpoints fall from +91.6 to +102.0 ps at 943 ps to
+       -18.4 to -8.0 ps at 833 ps. ``mem_rsp_valid`` into the return gate
+       falls from +147.7 to +37.7 ps.
+     - high
+     - A budget row for a port into a gate enable, and the endpoints
+       reported by name at placement, after the tree and at sign-off. The
+       gates were to stand at leaf level beside the south pins, or become
+       load enables by an RTL patch if that failed. The placer put both
+       gates beside the south pins, and the endpoints kept +65.9, +74.0,
+       +66.8 and +80.1 ps at sign-off, so no patch was made.
+     - runs 23 and 24, and the release run, by ``make fast-paths`` and the
+       sign-off timing
+   * - F2
+     - The core is 27,970.9 um2, and release 1.0 fills 52.64% of it with
+       cells, taps and macros. A 53% bound leaves about 100 um2 for a larger
+       synthesis at 833 ps.
+     - medium
+     - Synthesis stays near release 1.0's area, at most 5,250 um2 with the
+       scan flops, and upsizing is left to repair. Synthesis at 833 ps gave
+       5,166 um2, 52.2% of the core.
+     - the floorplan check and the figures check of the grade
+   * - F3
+     - The size check allows 1.5 times the ``cells`` setting, so a
+       synthesis of 60,000 cells passed under ``cells = 54000``.
+     - low
+     - The grade's limits add ``size_ratio = 1.0``. The 1.06 GHz limits keep
+       their form, since releases 1.0 to 1.3 were signed off under them.
+     - the size check of the grade (26,854 of 54,000)
+   * - F4
+     - The locked bench pending list holds one row ``*``, read as a key of
+       no check.
+     - none
+     - Not a fault: the lock bounds what the project's own bench pending
+       list may hold. Release 2.0 lists nothing there.
+     - the lock check
+   * - F5
+     - The save start reaches its 26-cycle bound exactly, the beat latency
+       uses 11 of 12 cycles and the drain turn-around 2 of 2, so a register
+       that moves on these paths fails the locked bench.
+     - medium
+     - The plan forbids an RTL change that adds a cycle on them. Release 2.0
+       changes no RTL.
+     - the locked bench on the release 2.0 RTL
+
+Suspected and not shown: the scanner's worst path holds four ``FAx1`` and an
+``OR4x1`` of the L flavour, so that threshold choice alone might not close
+it; and ``ctl_phase`` and the resets keep budgets of half a period, which
+scale with the clock where the other ports do not. At placement the scanner
+kept +50.9 ps, and ``ctl_phase`` has 388.5 ps inside the block.

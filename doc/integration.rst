@@ -13,7 +13,7 @@ Garcinia-CTX interface specification. The figures below are those of run 11,
 the signed-off layout of release 1.0 on the 2:1 die, unless a row names
 another run. Runs 09 to 11 built the same layout, and their figures are
 equal. The sections on releases 1.1 to 1.3 give what those releases
-change.
+change, and the section on release 2.0 what the 1.2 GHz grade changes.
 
 
 Release 1.1
@@ -208,6 +208,72 @@ change lists each spare's function and nets.
 
 All release 1.3 figures come from run 22, its release run, and the views
 from ``make metal-handoff`` on the same layout, in ``build/handoff-1.3/``.
+
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is a faster grade of the block. It has the release 1.3
+function cycle for cycle at the ports and runs ``clk`` at 833 ps (1.2 GHz)
+and ``clk_ctl`` at 1,666 ps. It drops into the slot of the 1.06 GHz grade:
+the outline, the pins and their order, the supply pins and the power grid are
+those of releases 1.0 to 1.3, so a floorplan of the chip takes either grade
+without a change. The layout inside is built anew, so the timing model, the
+port-register arrival and the power differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View or figure
+     - Release 2.0 against release 1.3
+   * - outline, pins, pin order, LEF
+     - unchanged: ``gctx.lef`` equals release 1.3's line for line, and the
+       pin blocks are held to release 1.3's by a recorded digest
+   * - power grid and supply pins
+     - unchanged: every supply wire of the DEF equals release 1.3's
+   * - register map and function
+     - release 1.3's
+   * - clocks
+     - ``clk`` 833 ps, ``clk_ctl`` 1,666 ps, the same divider and
+       ``ctl_phase``. Time the AXI4-Lite master's paths as two-cycle paths
+       of the 833 ps ``clk``.
+   * - port budgets
+     - the same external delays: 380 ps intake and replay, 470 ps memory,
+       510 ps drain pairs, 850 ps AXI4-Lite of its 1,666 ps, from the mean
+       register arrival
+   * - port-register arrival
+     - mean 239.5 ps at SS (range 24.7 ps) and 144.1 ps at FF for the
+       intake, replay and memory registers together, against 210.1 ps and
+       127.5 ps. Balance the command processor and the memory client to
+       these figures.
+   * - ``gctx_slow.lib``, ``gctx_fast.lib``
+     - renewed, with the same pins, arcs and 5,196 tables. The clock reaches
+       the registers 26.6 ps later at SS (250.3 ps on the model's clock
+       tree path) and 11.5 ps later at FF, so clock-to-output is 33 ps later
+       at SS on average (17 ps at FF), up to 491.0 ps at SS on
+       ``axi_rdata[5]``. Setup at the inputs is 20 ps earlier on average,
+       and hold at the inputs is 17 ps later on average at FF, up to 113.5
+       ps on ``drain_ack[2]``. Time the top with the new models.
+   * - power
+     - 147.9 mW at SS in the workload run at 833 ps, against 131.0 mW, of
+       which 141.8 mW are the macros (estimates, as for release 1.0)
+   * - static IR drop
+     - 1.92% on VSS and 1.75% on VDD at SS, with the macro powers scaled
+       to 1.2 GHz
+   * - spare cells
+     - 83 clusters of the release 1.2 kinds, 1,162 cells, placed with the
+       design before the clock tree. Their places and names differ from
+       release 1.3's, so ``gctx_spare_cells.csv`` of release 2.0 serves
+       a metal-only change of this grade only.
+   * - scan chains
+     - 16 chains of 565 to 580 flops, each ordered leaf by leaf of the
+       clock tree, listed in ``gctx_scan_chains.txt``
+   * - ``gctx_func.sdc``
+     - at 833 ps. ``gctx_shift.sdc`` is unchanged at 10 ns.
+
+All release 2.0 figures come from its release run, and the views from
+``make fast-handoff``, in ``build/handoff-2.0/``.
 
 
 Outline and placement
