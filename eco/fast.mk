@@ -60,7 +60,7 @@ FAST_KEEP := $(addprefix -o ,$(addprefix $(FAST_BUILD)/,final.odb final.def fina
 .PHONY: fast-signoff-function fast-paths fast-check-floorplan fast-early fast-eqcheck-placed fast-handoff \
     fast-pictures fast-spare-check fast-abstract-check fast-eqcheck fast-own-checks fast-start-checks \
     fast-signoff fast-release fast-record fast-drc-seeds fast-abstract-check-bad fast-scan-hold fast-scan-hold-bad \
-    fast-ci
+    fast-grid-check fast-ci
 
 # function checks of release 2.0: the release 1.3 RTL and its locked bench at 833 ps
 fast-signoff-function: fast-sources
@@ -117,6 +117,10 @@ fast-scan-hold-bad:
 fast-abstract-check: fast-handoff
 	python3 scripts/abstract_pins.py --lef $(FAST_HANDOFF)/gctx.lef --record eco/abstract-pins-1.3.txt
 
+# the power grid against release 1.3's, wire by wire, on the layout that the start checks rebuild
+fast-grid-check: fast-final
+	$(ECO_CHECK) --start-def $(METAL_BUILD)/final.def --def $(FAST_BUILD)/final.def
+
 # An abstract with one pin must fail the comparison.
 fast-abstract-check-bad:
 	$(call expect_failure,python3 scripts/abstract_pins.py --lef tests/cases/abstract_pins_bad.lef \
@@ -158,6 +162,7 @@ fast-signoff: fast-final fast-handoff fast-pictures
 	$(MAKE) --no-print-directory fast-spare-check || status=1; \
 	$(MAKE) --no-print-directory fast-scan-hold || status=1; \
 	$(MAKE) --no-print-directory fast-abstract-check || status=1; \
+	$(MAKE) --no-print-directory fast-grid-check || status=1; \
 	$(MAKE) --no-print-directory fast-eqcheck || status=1; \
 	$(MAKE) --no-print-directory fast-own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "fast-signoff: some checks failed, see signoff/pending"; exit 1; fi; \
