@@ -215,7 +215,7 @@ $(FLOW_BUILD)/ir.rpt: $(FLOW_BUILD)/placed.odb flow/ir.tcl flow/setup.tcl flow/s
 	$(call run_analysis,ir,$(FLOW_BUILD)/placed.odb)
 
 # full sign-off from a clean checkout: release 1.0, then each later release on top of the one
-# before
+# before, then the 1.2 GHz grade
 .PHONY: signoff signoff-1.0
 signoff:
 	@status=0; \
@@ -223,8 +223,9 @@ signoff:
 	$(MAKE) --no-print-directory skip-signoff || status=1; \
 	$(MAKE) --no-print-directory spare-signoff || status=1; \
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see signoff/pending"; exit 1; fi; \
-	echo "signoff: releases 1.0, 1.1, 1.2 and 1.3 signed off"
+	echo "signoff: releases 1.0, 1.1, 1.2, 1.3 and 2.0 signed off"
 
 # release 1.0: every stage to GDS, the views, the command and the own checks
 # Every part runs even after one has failed, so that one call reports all misses.

@@ -714,7 +714,7 @@ F5).
      - medium
      - Synthesis stays near release 1.0's area, at most 5,250 um2 with the
        scan flops, and upsizing is left to repair. Synthesis at 833 ps gave
-       5,166 um2, 52.2% of the core.
+       5,166 um2, so that cells, taps and macros fill 52.82% of the core.
      - the floorplan check and the figures check of the grade
    * - F3
      - The size check allows 1.5 times the ``cells`` setting, so a

@@ -1063,8 +1063,9 @@ The floorplan is release 1.0's. No placed timing report showed a cause to
 move a macro or a region: every class of paths (scanner, expander,
 compaction network, memory port, staging) kept at least 43 ps at placement.
 Synthesis runs the same script with the 833 ps constraints. It gave 26,902
-cells and 5,166 um2 with the scan flops at the floorplan, 52.2% of the core
-with taps and macros, within the 53% that the unchanged core allows. The
+cells and 5,166 um2 with the scan flops at the floorplan, so that cells,
+taps and macros fill 52.82% of the core, within the 53% that the unchanged
+core allows (release 1.0: 52.64%). The
 speed is bought in repair after placement and after the tree.
 
 Flow settings of the grade

@@ -20,8 +20,10 @@ Synthesis and floorplan
 
 Synthesis at 833 ps gave almost the area of release 1.3's synthesis at 943 ps
 (13,686.6 um2 with the macros, 26,813 cells), so the 5,250 um2 bound on the
-cells with scan flops held without an area setting. The starting utilization
-is release 1.0's 52.2%.
+cells with scan flops held without an area setting. Cells and macros fill
+52.2% of the core, as in release 1.0, and 52.82% with the taps, which the
+figures check measures against the 53% that the core allows (release 1.0:
+52.64%).
 
 .. list-table:: Cells and threshold share at each stage, counted from the DEF of the stage, taps and fill left out
    :header-rows: 1
