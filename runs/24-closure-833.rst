@@ -140,3 +140,17 @@ stage's. The traces now take clock inverters, and the spare stage writes its
 own report (commit c2c7d41). The scan flush then passed with 16 chains of
 9,124 flops, and the four-state, figures and tile checks, the spare check
 (share 1.99%, farthest site 18.77 um from a whole cluster) and eqcheck passed.
+
+Run 25: the record
+------------------
+
+The layout of attempt c, rebuilt by the stage checksums with the fixed
+traces of commit c2c7d41 (DEF SHA-256 f1a1ab42...), was signed off again
+with ``--record``, which wrote the grade's 16 figures to
+``runs/signoff.csv``::
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gctx-fast: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Every figure equals attempt c's: setup +62.3 ps at SS, hold +10.5 ps at FF,
+147.9 mW, 5,898.4 um2 of cells. The release run compares against them.

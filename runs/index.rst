@@ -239,3 +239,33 @@ the routing reserve. Area is standard-cell area.
      - 0 in 159 windows
      - 6,161
      - `release 1.3 <22-release-1.3.rst>`_
+   * - 23
+     - 614a9f9
+     - release 2.0, synthesis and placement at 833 ps on the release 1.0 floorplan
+     - +43.4
+     - 0
+     - 
+     - 
+     - 
+     - 5,478
+     - `first placement at 833 ps <23-first-placement-833.rst>`_
+   * - 24
+     - a472faf to 18fde88
+     - release 2.0, attempts a to c through routing; whole sign-off of attempt c, SIGNOFF FAIL on the record alone
+     - +62.3
+     - 0
+     - +10.5
+     - not kept
+     - 0
+     - 5,898
+     - `closing the 1.2 GHz grade <24-closure-833.rst>`_
+   * - 25
+     - c2c7d41
+     - release 2.0, whole sign-off of attempt c with ``--record``, SIGNOFF PASS
+     - +62.3
+     - 0
+     - +10.5
+     - not kept
+     - 0
+     - 5,898
+     - `closing the 1.2 GHz grade <24-closure-833.rst>`_

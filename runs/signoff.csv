@@ -15,6 +15,22 @@ gctx,setup_slack_ns,0.023131
 gctx,synth_cells,26518
 gctx,timed_endpoints,40352
 gctx,wire_length_um,329607
+gctx-fast,bench_full_restore_cycles,4096
+gctx-fast,bench_full_save_cycles,544
+gctx-fast,bench_save_start_cycles,15
+gctx-fast,cell_area_um2,5898.37
+gctx-fast,core_area_um2,27970.9
+gctx-fast,die_area_um2,30051.7
+gctx-fast,excepted_endpoints,8
+gctx-fast,exceptions,6
+gctx-fast,hold_slack_ns,0.010522
+gctx-fast,max_delays_ns,10.833
+gctx-fast,period_ns,0.833
+gctx-fast,power_mw,147.94
+gctx-fast,setup_slack_ns,0.062343
+gctx-fast,synth_cells,26882
+gctx-fast,timed_endpoints,40662
+gctx-fast,wire_length_um,373616
 gctx-metal,bench_full_restore_cycles,4096
 gctx-metal,bench_full_save_cycles,544
 gctx-metal,bench_save_start_cycles,15
