@@ -7,7 +7,8 @@ saves the dirty part of the shadow to memory as a packed record, and later
 restores a record by rewriting the shadow and replaying the registers
 downstream. The chip carries four copies, one per graphics engine. Each is a
 flat block on ASAP7 at 1.06 GHz (943 ps) with about 27,000 standard cells and
-20 SRAM macros.
+20 SRAM macros. Release 2.0 is a 1.2 GHz grade of the same block in the same
+outline, given in its own section at the end.
 
 The ports, the control registers, the record format and the ordering and reset
 rules are given in the Garcinia-CTX interface specification. Figures marked as
