@@ -2,7 +2,6 @@
 """Windows of the die that the sign-off DRC ran on, over several runs with their own seeds."""
 
 import argparse
-import collections
 import json
 import math
 import pathlib
@@ -10,31 +9,49 @@ import re
 import sys
 
 import klayout.db as db
+import numpy
 
 WINDOW_UM = 10.0
+SHORT_UM = 2.0
 BOUNDARY = (235, 0)
 
 
 def window_of(path, die, columns, rows):
-    """The window a clip covers, from the centres of its layers' shapes."""
+    """The window a clip covers, from the spread of its short shapes."""
+    # A clip holds every shape that touches its window, whole, so straps and long wires reach far
+    # beyond it and shapes of the neighbours lie within a small halo. The middle of the range that
+    # holds all but 1% of the short shapes at each end is the window's centre.
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    votes = collections.Counter()
+    centres = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if (info.layer, info.datatype) == BOUNDARY:
             continue
-        region = db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        column = int(box.center().x / (die[0] / columns))
-        row = int(box.center().y / (die[1] / rows))
-        votes[(column, row)] += region.count()
-    if not votes:
+        for shape in top.begin_shapes_rec(index).each():
+            box = shape.shape().bbox().transformed(shape.trans()).to_dtype(layout.dbu)
+            if box.width() < SHORT_UM and box.height() < SHORT_UM:
+                centres.append((box.center().x, box.center().y))
+    if not centres:
         raise SystemExit(f"drc windows: {path} holds no shapes")
-    return votes.most_common(1)[0][0]
+    low, high = numpy.percentile(numpy.array(centres), [1, 99], axis=0)
+    middle = (low + high) / 2
+    return int(middle[0] / (die[0] / columns)), int(middle[1] / (die[1] / rows))
+
+
+def same_shapes(first, second):
+    """Whether two clips hold the same shapes on every layer, merged."""
+    regions = []
+    for path in (first, second):
+        layout = db.Layout()
+        layout.read(str(path))
+        top = layout.top_cell()
+        regions.append({(layout.get_info(index).layer, layout.get_info(index).datatype):
+                        db.Region(top.begin_shapes_rec(index)) for index in layout.layer_indexes()})
+    layers = set(regions[0]) | set(regions[1])
+    return all((regions[0].get(layer, db.Region()) ^ regions[1].get(layer, db.Region())).is_empty()
+               for layer in layers)
 
 
 def main():
@@ -67,10 +84,21 @@ def main():
             print(f"drc windows: {run} has no drc verdict")
             failed = True
             continue
-        windows = {window_of(clip, die, columns, rows) for clip in clips}
-        if len(windows) != len(clips):
-            print(f"drc windows: {run} has {len(clips)} clips but {len(windows)} distinct windows")
-            failed = True
+        # A window drawn twice by one run gives two clips of the same shapes. Two clips placed in
+        # one window with other shapes mean that the window was placed wrongly.
+        placed = {}
+        for clip in clips:
+            window = window_of(clip, die, columns, rows)
+            if window not in placed:
+                placed[window] = clip
+            elif same_shapes(clip, placed[window]):
+                print(f"drc windows: {run}: {clip.name} holds the shapes of {placed[window].name}, "
+                      f"window {window[0]},{window[1]} drawn twice")
+            else:
+                print(f"drc windows: {run}: {clip.name} and {placed[window].name} fall in one window "
+                      f"{window[0]},{window[1]} but hold other shapes")
+                failed = True
+        windows = set(placed)
         new = windows - every
         every |= windows
         print(f"drc windows: {run}: drc {check['status']}, {violations} violations, {stock} stock markers, "
