@@ -60,7 +60,7 @@ FAST_KEEP := $(addprefix -o ,$(addprefix $(FAST_BUILD)/,final.odb final.def fina
 .PHONY: fast-signoff-function fast-paths fast-check-floorplan fast-early fast-eqcheck-placed fast-handoff \
     fast-pictures fast-spare-check fast-abstract-check fast-eqcheck fast-own-checks fast-start-checks \
     fast-signoff fast-release fast-record fast-drc-seeds fast-abstract-check-bad fast-scan-hold fast-scan-hold-bad \
-    fast-grid-check fast-ci
+    fast-grid-check fast-stage-cells fast-stage-cells-bad fast-ci
 
 # function checks of release 2.0: the release 1.3 RTL and its locked bench at 833 ps
 fast-signoff-function: fast-sources
@@ -103,6 +103,16 @@ fast-pictures: fast-final
 # spare share and reach on the final layout
 fast-spare-check: fast-final
 	$(SPARE_CHECK) --def $(FAST_BUILD)/final.def
+
+# cells and threshold share of each stage
+FAST_STAGES := floorplan placed spared cts routed final
+
+fast-stage-cells: fast-final
+	python3 scripts/stage_cells.py $(addprefix $(FAST_BUILD)/,$(addsuffix .def,$(FAST_STAGES)))
+
+# A netlist in place of a DEF must fail the count.
+fast-stage-cells-bad:
+	$(call expect_failure,python3 scripts/stage_cells.py tests/cases/eco_start.v,fast-stage-cells-bad)
 
 # hold buffers on scan inputs, against release 1.0's
 fast-scan-hold: fast-final
@@ -161,6 +171,7 @@ fast-signoff: fast-final fast-handoff fast-pictures
 	$(MAKE) --no-print-directory fast-paths || status=1; \
 	$(MAKE) --no-print-directory fast-spare-check || status=1; \
 	$(MAKE) --no-print-directory fast-scan-hold || status=1; \
+	$(MAKE) --no-print-directory fast-stage-cells || status=1; \
 	$(MAKE) --no-print-directory fast-abstract-check || status=1; \
 	$(MAKE) --no-print-directory fast-grid-check || status=1; \
 	$(MAKE) --no-print-directory fast-eqcheck || status=1; \
@@ -191,9 +202,9 @@ fast-drc-seeds: fast-final
 	exit $$status
 
 # release 2.0 in continuous integration: its function checks, its flow through the spares with the
-# floorplan, early and equivalence checks, and the bad cases of its abstract check and hold count
+# floorplan, early and equivalence checks, and the bad cases of its abstract check and figure scripts
 fast-ci: fast-signoff-function fast-check-floorplan fast-early fast-eqcheck-placed fast-abstract-check-bad \
-    fast-scan-hold-bad
+    fast-scan-hold-bad fast-stage-cells-bad
 	@echo "fast-ci: passed"
 
 endif

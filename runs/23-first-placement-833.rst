@@ -25,7 +25,7 @@ cells with scan flops held without an area setting. Cells and macros fill
 figures check measures against the 53% that the core allows (release 1.0:
 52.64%).
 
-.. list-table:: Cells and threshold share at each stage, counted from the DEF of the stage, taps and fill left out
+.. list-table:: Cells and threshold share at each stage, from the stage's DEF by scripts/stage_cells.py, taps and fill left out
    :header-rows: 1
 
    * - Stage
@@ -33,7 +33,7 @@ figures check measures against the 53% that the core allows (release 1.0:
      - LVT
      - RVT
      - SLVT
-   * - synthesis (netlist)
+   * - synthesis, at the floorplan
      - 26,882
      - 8.3%
      - 88.6%

@@ -97,8 +97,39 @@ the same script and placed, tied and stitched before the tree (commit
      - 5,889 um2
      - 5,898 um2, 115 um2 of it spares
 
-The cell counts and threshold shares of attempt c, from each stage's DEF:
-33,645 cells after the tree and 34,631 routed, SLVT 1.7% and 1.6%.
+.. list-table:: Cells and threshold share at each stage of attempt c, from the stage's DEF by scripts/stage_cells.py, taps and fill left out
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - LVT
+     - RVT
+     - SLVT
+   * - synthesis, at the floorplan
+     - 26,882
+     - 8.3%
+     - 88.6%
+     - 3.2%
+   * - placement
+     - 30,577
+     - 4.4%
+     - 93.8%
+     - 1.8%
+   * - spares
+     - 31,739
+     - 4.2%
+     - 94.0%
+     - 1.7%
+   * - clock tree
+     - 33,645
+     - 4.7%
+     - 93.6%
+     - 1.7%
+   * - routed and final
+     - 34,631
+     - 4.5%
+     - 93.8%
+     - 1.6%
 
 Whole sign-off of attempt c
 ---------------------------
