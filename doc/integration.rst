@@ -272,7 +272,7 @@ port-register arrival and the power differ.
    * - ``gctx_func.sdc``
      - at 833 ps. ``gctx_shift.sdc`` is unchanged at 10 ns.
 
-All release 2.0 figures come from its release run, and the views from
+All release 2.0 figures come from run 27, its release run, and the views from
 ``make fast-handoff``, in ``build/handoff-2.0/``.
 
 

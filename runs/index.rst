@@ -269,3 +269,13 @@ the routing reserve. Area is standard-cell area.
      - 0
      - 5,898
      - `closing the 1.2 GHz grade <24-closure-833.rst>`_
+   * - 26
+     - 7358763
+     - ``make fast-release`` from a clean checkout, SIGNOFF PASS gctx-fast under the release bars with the lock judged; DRC with four more seeds clean, the window count failed on a misplaced clip
+     - +62.3
+     - 0
+     - +10.5
+     - not kept
+     - 0 in 162 windows
+     - 5,898
+     - `release 2.0 <26-release-2.0.rst>`_
