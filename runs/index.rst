@@ -279,3 +279,13 @@ the routing reserve. Area is standard-cell area.
      - 0 in 162 windows
      - 5,898
      - `release 2.0 <26-release-2.0.rst>`_
+   * - 27
+     - 71d230d
+     - ``make fast-release`` from a clean checkout, SIGNOFF PASS gctx-fast under the release bars with the lock judged; DRC with four more seeds; every check passed
+     - +62.3
+     - 0
+     - +10.5
+     - not kept
+     - 0 in 162 windows
+     - 5,898
+     - `release 2.0 <26-release-2.0.rst>`_
