@@ -63,3 +63,19 @@ define run_gate_difference
 	    if [ $$status -ne 1 ]; then echo "eqcheck: ended with exit $$status, where the change must show as exit 1"; exit 1; fi
 	@python3 tools/eqcheck_points.py --report $(4)/report.json $(addprefix --allow ,$(5))
 endef
+
+# equivalence of a netlist with another release's RTL, with the named macro pins set apart in both
+# and scan held off: the netlist, the RTL files, the synthesis stages, the work folder, the pins
+define run_set_apart_equivalence
+	@echo "eqcheck: $(EQUIV_TOOL), $(1) against the earlier RTL with $(5) set apart, log $(4).log"
+	@rm -rf $(4) && mkdir -p $(4)/in
+	@$(SYNTH_TOOL) ref --top gctx $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    --threads $(TOOL_THREADS) -o $(4)/in/ref.v --findings $(4)/in/findings.txt $(2) \
+	    > $(4)_ref.log 2>&1 || { tail -20 $(4)_ref.log; exit 1; }
+	@cp -r $(3) $(4)/in/stages
+	@python3 tools/eqcheck_job.py --netlist $(1) --out $(4) --findings $(4)/in/findings.txt \
+	    $(addprefix --set-apart ,$(5)) --macros $(MACRO_MASTERS) --threads $(TOOL_THREADS) $(EQUIV_LIBS)
+	@status=0; cd $(4) && $(EQUIV_TOOL) --config job.yaml > $(4).log 2>&1 \
+	    || status=$$?; tail -5 $(4).log | sed 's/^/eqcheck: /'; \
+	    if [ $$status -ne 0 ]; then echo "eqcheck: failed with exit $$status"; exit 1; fi
+endef

@@ -23,6 +23,25 @@ def strip_scan_outputs(text):
     return text
 
 
+def set_apart(text, pins, masters):
+    """Drop the named pin connections of every macro instance, so that the checker leaves them out."""
+    dropped = 0
+    pattern = re.compile(r"^(\s*(?:" + "|".join(map(re.escape, masters)) + r")\s+\S+\s*\()(.*?)(^\s*\);)",
+                         re.M | re.S)
+
+    def drop(match):
+        nonlocal dropped
+        lines = match.group(2).splitlines(True)
+        kept = [line for line in lines if not re.match(r"\s*\.(" + "|".join(pins) + r")\(", line)]
+        dropped += len(lines) - len(kept)
+        if kept and kept[-1].rstrip().endswith(","):
+            kept[-1] = kept[-1].rstrip().rstrip(",") + "\n"
+        return match.group(1) + "".join(kept) + match.group(3)
+
+    text = pattern.sub(drop, text)
+    return text, dropped
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -36,11 +55,25 @@ def main():
                         help="compare a gate-level golden register by register, to list every difference")
     parser.add_argument("--rename", action="append", default=[], metavar="INSTANCE=REGISTER",
                         help="a used spare flop and the register that it holds")
+    parser.add_argument("--set-apart", action="append", default=[], metavar="PIN",
+                        help="a macro pin left out of both the reference and the netlist")
+    parser.add_argument("--macros", nargs="*", default=[], help="the macro masters whose pins are set apart")
     parser.add_argument("libraries", nargs="+")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
+
+    # a netlist against another release's RTL, with macro pins set apart in both
     netlist = strip_scan_outputs(pathlib.Path(args.netlist).read_text())
+    if args.set_apart:
+        if not args.findings or not args.macros:
+            sys.exit("eqcheck job: --set-apart needs --findings and --macros")
+        reference, in_reference = set_apart((out / "in" / "ref.v").read_text(), args.set_apart, args.macros)
+        netlist, in_netlist = set_apart(netlist, args.set_apart, args.macros)
+        if in_reference == 0 or in_reference != in_netlist:
+            sys.exit(f"eqcheck job: {in_reference} macro pins set apart in the reference, {in_netlist} in the netlist")
+        (out / "in" / "ref.v").write_text(reference)
+        print(f"eqcheck job: {in_reference} macro pins ({', '.join(args.set_apart)}) set apart in both designs")
 
     # name each used spare flop after the register that it holds, as synthesis names a plain flop,
     # since the checker pairs registers by name and finds no partner for a flop of another name
