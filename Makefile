@@ -183,6 +183,9 @@ include eco/metal.mk
 # release 2.0, the 1.2 GHz grade
 include eco/fast.mk
 
+# release 2.1, the 1.2 GHz grade with gated macro clocks
+include eco/gated.mk
+
 # sign-off command, by group
 SIGNOFF_CONFIG := signoff/gctx.toml
 SIGNOFF_JOBS := 8
