@@ -56,3 +56,16 @@ define run_path_classes
 	    || { grep -h 'ERROR\|Error' $(2)/path_classes.log | tail -20; exit 1; }
 	@grep -h '^class\|^gate' $(2)/path_classes.log
 endef
+
+# the macro clock gates of one stage: the database, the output folder, whether the tree is
+# built, the constraints
+define run_macro_gates
+	@mkdir -p $(2)
+	@echo "macro gates: $(PNR_TOOL), log $(2)/macro_gates.log"
+	@FLOW_OUT=$(2) FLOW_DB=$(1) FLOW_SDC=$(4) FLOW_CLOCKED=$(3) \
+	    $(PNR_TOOL) -exit flow/macro_gates.tcl > $(2)/macro_gates.log 2>&1 \
+	    || { grep -h 'ERROR\|Error' $(2)/macro_gates.log | tail -20; exit 1; }
+	@grep -h '^macro gates' $(2)/macro_gates.log
+	@if ! grep -q '^macro clock gates: 21$$' $(2)/macro_gates.rpt; then \
+	    echo "macro gates: FAILED, 21 macro clock pins must each be behind a clock gate"; exit 1; fi
+endef
