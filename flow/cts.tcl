@@ -46,17 +46,33 @@ puts [format "cts: clk_ctl gate at %.2f %.2f um" {*}[lmap value [$ctl_gate getLo
 
 # take the macro clock pins off the clock
 # The tree builder would put them on a tree of their own, clocked well before the flops around
-# them. They are hung on the register tree once it is built.
+# them. They are hung on the register tree once it is built. With FLOW_MACRO_CLOCK_GATES set,
+# each macro clock pin stays on its own clock gate, and the gate's clock pin is set aside instead.
+set macro_gates [expr {[info exists ::env(FLOW_MACRO_CLOCK_GATES)] && $::env(FLOW_MACRO_CLOCK_GATES)}]
 set macro_clock_pins {}
+set gate_clock_pins {}
 foreach macro $macros {
     foreach iterm [$macro getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-            lappend macro_clock_pins $iterm
-            $iterm disconnect
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+            continue
         }
+        lappend macro_clock_pins $iterm
+        if {!$macro_gates} {
+            $iterm disconnect
+            continue
+        }
+        set gate [[driver_of [$iterm getNet]] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "macro clock pin [$iterm getName /] is driven by [$gate getName], not a clock gate"
+        }
+        lappend gate_clock_pins [$gate findITerm CLK]
+        [$gate findITerm CLK] disconnect
     }
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins set aside"
+if {$macro_gates} {
+    puts "cts: [llength $gate_clock_pins] macro clock gates set aside"
+}
 
 # build the tree
 set cell_area_placed [standard_cell_area]
@@ -127,9 +143,11 @@ dict for {group pins} $macro_groups {
     }
 
     # collect the nets above the nearest leaf, up to three levels
+    # A pin behind a clock gate lands a gate delay later, so its buffer may be fed up to six.
     set feeds {}
     set net $best
-    while {[llength $feeds] < 3 && [set driver [driver_of $net]] ne ""
+    set levels [expr {$macro_gates ? 6 : 3}]
+    while {[llength $feeds] < $levels && [set driver [driver_of $net]] ne ""
            && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         set net [[[$driver getInst] findITerm A] getNet]
         lappend feeds $net
@@ -140,7 +158,17 @@ dict for {group pins} $macro_groups {
     [$buffer findITerm A] connect [lindex $feeds 0]
     [$buffer findITerm Y] connect $net
     foreach iterm $pins {
-        $iterm connect $net
+        if {!$macro_gates} {
+            $iterm connect $net
+            continue
+        }
+
+        # hang the pin's gate on the buffer and move it beside the pin
+        set gate [[driver_of [$iterm getNet]] getInst]
+        [$gate findITerm CLK] connect $net
+        lassign [$iterm getAvgXY] - x y
+        $gate setLocation [expr {int($x)}] [expr {int($y)}]
+        $gate setPlacementStatus PLACED
     }
     $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
@@ -170,6 +198,26 @@ set macro_advance 25
 set sizes [lmap drive {2 3 4 4f 5 6f 8 10 12 12f 16f} { string cat BUFx $drive _ASAP7_75t_L }]
 set target [expr {[mean_clock_arrival clk slow] - $macro_advance}]
 puts [format "cts: macro clock target %.1f ps at slow" $target]
+
+# size each macro clock gate so that the slew at its macro pin stays inside the macro's table
+# The table of the macro views ends at 227 ps. An ICGx1 into the 25 fF pin gives about 270 ps.
+if {$macro_gates} {
+    set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+    set gate_slew_limit 100
+    foreach iterm $macro_clock_pins {
+        set gate [[driver_of [$iterm getNet]] getInst]
+        set pin [sta::find_pin [$iterm getName /]]
+        foreach size $gate_sizes {
+            $gate swapMaster [$db findMaster $size]
+            set slew [expr {[get_property $pin slew_max] * 1.0}]
+            if {$slew <= $gate_slew_limit} {
+                break
+            }
+        }
+        set_dont_touch [get_cells [$gate getName]]
+        puts [format "cts: %s %s, %.1f ps of slew at %s" [$gate getName] $size $slew [$iterm getName /]]
+    }
+}
 foreach entry $macro_buffers {
     lassign $entry buffer pins feeds
     set sta_pins [lmap iterm $pins { sta::find_pin [$iterm getName /] }]
