@@ -125,3 +125,158 @@ gated-eqcheck-1.2:
 	$(call run_set_apart_equivalence,$(GATED_BUILD)/synth/gctx.v,$(SPARE_RTL),$(GATED_BUILD)/synth/stages,$(realpath $(GATED_BUILD))/eqcheck-1.2,clk rclk wclk)
 
 endif
+
+ifneq ($(FLOW_BUILD),$(GATED_BUILD))
+
+GATED_KEEP := $(addprefix -o ,$(addprefix $(GATED_BUILD)/,final.odb final.def final.v final.gds final.stamp))
+
+.PHONY: gated-paths gated-gates gated-check-floorplan gated-early gated-eqcheck-placed gated-handoff gated-pictures \
+    gated-spare-check gated-stage-cells gated-scan-hold gated-abstract-check gated-grid-check gated-eqcheck \
+    gated-own-checks gated-power-groups gated-power-groups-bad gated-start-checks gated-signoff gated-release \
+    gated-record gated-drc-seeds gated-ci
+
+# worst setup endpoints by class at placement and after the tree
+gated-paths: gated-final
+	$(call run_path_classes,$(GATED_BUILD)/spared.odb,$(GATED_BUILD)/paths_placed,0,$(FAST_SDC))
+	$(call run_path_classes,$(GATED_BUILD)/cts.odb,$(GATED_BUILD)/paths_cts,1,$(FAST_SDC))
+
+# each macro clock gate: its enable's slack at placement, and at sign-off its enable's slack, the
+# arrival at its clock pin and at its macro pin, and hold and setup at the macro's inputs and outputs
+gated-gates: gated-final
+	$(call run_macro_gates,$(GATED_BUILD)/spared.odb,$(GATED_BUILD)/gates_placed,0,$(FAST_SDC))
+	$(call run_macro_gates,$(GATED_BUILD)/final.odb,$(GATED_BUILD)/gates_final,1,$(FAST_SDC))
+
+# floorplan, pins, layers and chains of the placed grade, spares included, against its limits
+gated-check-floorplan: gated-spares
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --limits $(GATED_LIMITS) \
+	    --pin-places flow/pin_places.txt --floorplan $(GATED_BUILD)/floorplan.def --placed $(GATED_BUILD)/spared.def
+
+# constraints and taps of the placed grade
+gated-early: gated-spares
+	signoff run $(GATED_CONFIG) --early $(GATED_BUILD)/spared.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/gated-early
+
+# equivalence of the placed netlist, spares included, with the 2.1 RTL
+gated-eqcheck-placed: gated-spares
+	$(call run_eco_equivalence,$(GATED_BUILD)/spared.v,$(GATED_RTL),$(GATED_BUILD)/synth/stages,$(realpath $(GATED_BUILD))/eqcheck-placed)
+
+# hand-off views of release 2.1 by the release 1.0 recipes, and the spare list
+gated-handoff: gated-final
+	@if [ -e $(GATED_HANDOFF)/gctx.lef ] && [ $(GATED_HANDOFF)/gctx.lef -ot $(GATED_BUILD)/final.def ]; then \
+	    echo "gated-handoff: views older than the layout, written again"; rm -rf $(GATED_HANDOFF) $(GATED_HANDOFF)_work; fi
+	$(MAKE) --no-print-directory handoff FLOW_BUILD=$(GATED_BUILD) FUNC_SDC=$(FAST_SDC) HANDOFF=$(GATED_HANDOFF) \
+	    HANDOFF_WORK=$(GATED_HANDOFF)_work $(GATED_KEEP)
+	python3 scripts/spare_list.py --def $(GATED_BUILD)/final.def --content $(SPARE_CONTENT) \
+	    --out $(GATED_HANDOFF)/gctx_spare_cells.csv
+
+gated-pictures: gated-final
+	@for picture in $(GATED_BUILD)/layout.png $(GATED_BUILD)/layout_routed.png; do \
+	    if [ -e $$picture ] && [ $$picture -ot $(GATED_BUILD)/final.def ]; then rm $$picture; fi; done
+	$(MAKE) --no-print-directory layout-pictures FLOW_BUILD=$(GATED_BUILD) $(GATED_KEEP)
+
+# spare share and reach on the final layout
+gated-spare-check: gated-final
+	$(SPARE_CHECK) --def $(GATED_BUILD)/final.def
+
+# cells and threshold share of each stage
+gated-stage-cells: gated-final
+	python3 scripts/stage_cells.py $(addprefix $(GATED_BUILD)/,$(addsuffix .def,$(FAST_STAGES)))
+
+# hold buffers on scan inputs, against releases 1.0 and 2.0
+gated-scan-hold: gated-final fast-final
+	python3 scripts/scan_hold.py --netlist $(FLOW_BUILD)/final.v --label "release 1.0"
+	python3 scripts/scan_hold.py --netlist $(FAST_BUILD)/final.v --label "release 2.0"
+	python3 scripts/scan_hold.py --netlist $(GATED_BUILD)/final.v --label "release 2.1"
+
+# the abstract's pins against those of release 1.3
+gated-abstract-check: gated-handoff
+	python3 scripts/abstract_pins.py --lef $(GATED_HANDOFF)/gctx.lef --record eco/abstract-pins-1.3.txt
+
+# the power grid against release 1.3's, wire by wire, on the layout that the start checks rebuild
+gated-grid-check: gated-final
+	$(ECO_CHECK) --start-def $(METAL_BUILD)/final.def --def $(GATED_BUILD)/final.def
+
+# equivalence of the final netlist with the 2.1 RTL, which shows each macro clock pin on its gate
+gated-eqcheck: gated-final
+	$(call run_eco_equivalence,$(GATED_BUILD)/final.v,$(GATED_RTL),$(GATED_BUILD)/synth/stages,$(realpath $(GATED_BUILD))/eqcheck)
+
+# own checks on the release 2.1 layout and RTL
+gated-own-checks: gated-final
+	$(MAKE) --no-print-directory own-checks RTL_FILES="$(GATED_RTL)" CHECK_NETLIST=$(GATED_BUILD)/final.v \
+	    CHECK_DEF=$(GATED_BUILD)/final.def CHECK_FLOORPLAN_DEF=$(GATED_BUILD)/floorplan.def \
+	    CHECK_SYNTH_NETLIST=$(GATED_BUILD)/synth/gctx.v CHECK_CHAINS=$(GATED_BUILD)/scan_chains.txt \
+	    CHECK_BUILD=$(BUILD)/checks-2.1
+
+# power by group and the share of cycles in which each macro is enabled, from a sign-off run
+POWER_GROUPS = python3 scripts/power_groups.py
+
+gated-power-groups:
+	$(POWER_GROUPS) --limits $(FAST_LIMITS) --report-dir $(SIGNOFF_OUT)/gctx-fast --out $(GATED_BUILD)/power_groups_2.0.rst
+	$(POWER_GROUPS) --limits $(GATED_LIMITS) --report-dir $(SIGNOFF_OUT)/gctx-gated --out $(GATED_BUILD)/power_groups_2.1.rst
+
+# An instance table without its leakage column must fail.
+gated-power-groups-bad:
+	$(call expect_failure,$(POWER_GROUPS) --limits $(GATED_LIMITS) --report-dir tests/cases/power_groups_bad,gated-power-groups-bad)
+
+# The flow scripts that release 2.1 shares with releases 1.0 to 2.0 take its settings by
+# variable, so each released layout is rebuilt and held to its recorded DEF.
+gated-start-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory fast-start-checks || status=1; \
+	$(MAKE) --no-print-directory fast-final || status=1; \
+	python3 scripts/eco_start_check.py --def $(FAST_BUILD)/final.def --record eco/fast.sha256 || status=1; \
+	exit $$status
+
+# release 2.1 sign-off: the released layouts rebuilt and held, the grade's flow, the views, the
+# command and the own checks, each run even after another has failed
+gated-signoff: gated-final gated-handoff gated-pictures
+	@status=0; \
+	$(MAKE) --no-print-directory gated-start-checks || status=1; \
+	$(MAKE) --no-print-directory gated-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory gated-bench || status=1; \
+	$(MAKE) --no-print-directory gated-assertion-bad || status=1; \
+	$(MAKE) --no-print-directory gated-eqcheck-1.3 || status=1; \
+	signoff run $(GATED_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(WORST_PATHS) $(SIGNOFF_OUT)/gctx-gated --out $(GATED_BUILD)/worst_paths.rst || status=1; \
+	$(MAKE) --no-print-directory gated-power-groups || status=1; \
+	$(MAKE) --no-print-directory clock-report FLOW_BUILD=$(GATED_BUILD) FUNC_SDC=$(FAST_SDC) $(GATED_KEEP) || status=1; \
+	$(MAKE) --no-print-directory gated-paths || status=1; \
+	$(MAKE) --no-print-directory gated-gates || status=1; \
+	$(MAKE) --no-print-directory gated-spare-check || status=1; \
+	$(MAKE) --no-print-directory gated-scan-hold || status=1; \
+	$(MAKE) --no-print-directory gated-stage-cells || status=1; \
+	$(MAKE) --no-print-directory gated-abstract-check || status=1; \
+	$(MAKE) --no-print-directory gated-grid-check || status=1; \
+	$(MAKE) --no-print-directory gated-eqcheck || status=1; \
+	$(MAKE) --no-print-directory gated-own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "gated-signoff: some checks failed, see signoff/pending"; exit 1; fi; \
+	echo "gated-signoff: every check passed"
+
+# release 2.1 under the release bars, then DRC on the windows of four more seeds
+gated-release:
+	@status=0; \
+	$(MAKE) --no-print-directory gated-signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory gated-drc-seeds || status=1; \
+	if [ $$status -ne 0 ]; then echo "gated-release: some checks failed"; exit 1; fi; \
+	echo "gated-release: every check passed"
+
+# the sign-off command's figures of the release 2.1 layout, written to runs/signoff.csv
+gated-record: gated-final
+	signoff run $(GATED_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+# DRC of the release 2.1 layout on the windows of more seeds, counted over all runs
+gated-drc-seeds: gated-final
+	@status=0; for seed in $(DRC_SEEDS); do \
+	    signoff run $(GATED_CONFIG) --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
+	        --out $(SIGNOFF_OUT)/gated_drc_seed$$seed || status=1; \
+	done; \
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(GATED_BUILD)/final.def $(SIGNOFF_OUT)/gctx-gated \
+	    $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/gated_drc_seed$(seed)) || status=1; \
+	exit $$status
+
+# release 2.1 in continuous integration: its function checks with the wrapper assertions, its
+# flow through the spares with the floorplan, early and equivalence checks, and the bad cases
+gated-ci: gated-signoff-function gated-bench gated-assertion-bad gated-check-floorplan gated-early \
+    gated-eqcheck-placed gated-eqcheck-1.3 gated-eqcheck-1.3-bad gated-power-groups-bad
+	@echo "gated-ci: passed"
+
+endif
