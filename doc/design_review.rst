@@ -680,7 +680,9 @@ Release 2.0: the 1.2 GHz grade
 The plan for the 1.2 GHz grade was reviewed against the requirements, the
 whole plan, the grade's limits and the locked testbench, with the budgets
 recomputed at 833 ps against the release 1.0 sign-off timing at SS (rows F1 to
-F5).
+F5). The plan for release 2.1, which gates the macro clocks of the grade, was
+reviewed in the same way, with the power estimate recomputed from the
+workload activity and the gate enable slacks at 833 ps (rows G1 to G3).
 
 .. list-table::
    :header-rows: 1
@@ -738,6 +740,58 @@ F5).
      - The plan forbids an RTL change that adds a cycle on them. Release 2.0
        changes no RTL.
      - the locked bench on the release 2.0 RTL
+   * - G1
+     - The first plan opened the map gate only while the intake or a restore
+       had a write in flight. The workload run begins with 64 AXI4-Lite map
+       writes while the intake is idle. Each raises the map enable in
+       ``turn_q`` with the gate closed, so the write is answered OKAY and
+       lost, and every later intake write counts as unshadowed. A map read
+       during a save returns stale data in the same way, and the wipe after
+       a reset of both domains (``wipe_q``) leaves old pages valid. The late
+       term of the map enable is the dirty-row OR in ``write_ok`` (+142.3 ps
+       at 943 ps, about +32 ps at 833 ps), not the intake head.
+     - high
+     - The map gate enable is ``head_valid_q || restore_mode || turn_q ||
+       wipe_q``, taken from registers, which covers every term of the map
+       enable at about the same share of 78%. The plan lists the terms that
+       each gate enable covers.
+     - the locked bench (``test=workload``, ``test=page_map``,
+       ``test=main_reset``, ``test=ctl_reset``) on the 2.1 RTL, and the
+       fault cases ``fault_gate_map_turn`` and ``fault_gate_map_wipe``
+   * - G2
+     - The shared tree step sets every macro ``clk``, ``rclk`` and ``wclk``
+       pin aside and hangs it on a ``clkbuf_macro_*`` buffer fed above the
+       nearest leaf. On the 2.1 netlist this cuts the 21 nets from the gates
+       to the macros. Each macro sees every edge again, the power stays near
+       147.9 mW, and the final netlist differs from the RTL at the 21 macro
+       clock pins. Continuous integration stops at global placement and
+       would not see it.
+     - high
+     - With ``FLOW_MACRO_CLOCK_GATES`` set, for release 2.1 only, the tree
+       step sets each gate's clock pin aside instead, hangs the gate on the
+       macro buffer and places it beside its macro pin. Releases 1.x and
+       2.0 leave the variable unset and rebuild to their released DEFs.
+     - the flow variable, the equivalence check of the final netlist with
+       the 2.1 RTL, the power figure and the start checks of the release
+       2.1 run
+   * - G3
+     - Into a 25 fF macro clock pin at SS an ``ICGx4`` takes 82 to 94 ps,
+       and the wrapper's ``ICGx1`` 128 to 153 ps with about 270 ps of slew,
+       beyond the end of the macro views' table at 227 ps. A pair-channel
+       leaf reaches its flops near the mean arrival (239.5 ps in release
+       2.0), so a macro behind a gate on that leaf lands near 330 ps. That
+       is 90 ps of skew against the 80 ps limit, or about 370 ps of
+       insertion if the flops are delayed to match, and the macro inputs
+       (+12.1 ps of hold at worst in release 2.0) lose their 25 ps advance.
+     - medium
+     - Each gate hangs on a macro buffer that may be fed up to six levels
+       above the leaf, and is sized from ``ICGx2`` to ``ICGx5`` for at most
+       100 ps of slew at its macro pin. The buffer sets the macro pin at the
+       mean register arrival less 25 ps at SS. The registered gate enables
+       have room for the earlier gate clock (the bank path from
+       ``access_q`` to ``ce_in`` has about +486 ps at 833 ps).
+     - the clock report (insertion, skew, arrival spread per macro group)
+       and the hold at FF in the release 2.1 run
 
 Suspected and not shown: the scanner's worst path holds four ``FAx1`` and an
 ``OR4x1`` of the L flavour, so that threshold choice alone might not close

@@ -332,7 +332,10 @@ The Liberty views are typical only and do not change with corner. They give
 218 ps from clock to output and 50 ps of setup and hold. Timing applies a 10%
 derate to them (240 ps and 55 ps), and figures that rest on them are
 estimates. The project writes its own simulation model for each wrapper,
-because the kit's models are missing or have other ports.
+because the kit's models are missing or have other ports. In release 2.1
+each macro clock pin is driven through a clock gate. A macro that sees no
+clock edge holds its read data, which is what the project's models already
+do in a cycle in which the macro is disabled.
 
 
 Clocks, resets and modes
@@ -1110,3 +1113,241 @@ configuration ``signoff/gctx-fast.toml`` keeps the pins, the pin order and
 the outline of the release 1.0 layout that make rebuilds and holds to its
 released DEF, and the abstract's pins are held to release 1.3's by a recorded
 digest.
+
+
+Release 2.1: gated macro clocks on the 1.2 GHz grade
+----------------------------------------------------
+
+Release 2.1 is a power release of the 1.2 GHz grade. A clock gate stands in
+front of each of the 21 macro clock pins, so that a macro sees a clock edge
+only in a cycle in which it can be enabled. Everything else is release
+2.0's: the release 1.3 function cycle for cycle at the ports, the 833 ps
+clock, the slot (die, core, pins and their order, macro places, power grid
+and layers) and every target of the grade. The layout is built anew from
+synthesis with release 2.0's floorplan and flow settings. The power of the
+workload run must fall from 147.9 mW to at most 105 mW, a goal held in the
+locked limits ``signoff/gctx-gated.limits.toml``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_groups.py`` (``make gated-power-groups``) splits the power
+report of release 2.0's sign-off run 27 (commit 71d230d) into groups by cell,
+with the activity of the workload run, and checks that the groups add up to
+the report's total within 0.1 mW.
+
+=====================  ==========  =========
+Group                  Power (mW)  Share (%)
+=====================  ==========  =========
+macro clock pins       67.81       45.8
+specified macro power  71.40       48.3
+macro leakage          2.58        1.7
+macro switching        0.03        0.0
+clock network cells    2.29        1.5
+sequential cells       2.33        1.6
+combinational cells    1.32        0.9
+standard-cell leakage  0.18        0.1
+total                  147.94      100.0
+=====================  ==========  =========
+
+The macro views charge 1.345 pJ on each rising and each falling edge of a
+clock pin, whether or not the macro is enabled. At 1.2 GHz that is 3.23 mW a
+pin and 67.8 mW for the 21 pins, drawn in every cycle. The specification's
+macro powers (71.4 mW at 1.2 GHz) are added to each macro whatever it does,
+so gating leaves them as they are. The standard cells draw about 6 mW in
+all. The gain is therefore in the macro clocks alone, and the standard cells
+are not tuned in this release.
+
+In the workload run each macro is enabled in the share of cycles below,
+taken from the activity of its enable pin.
+
+========================================  ==========  ===========
+Clock pin                                 Enable pin  Enabled (%)
+========================================  ==========  ===========
+gen_slice[0].u_slice.u_sram.u_macro.clk   ce_in       9.3
+gen_slice[1].u_slice.u_sram.u_macro.clk   ce_in       9.3
+gen_slice[2].u_slice.u_sram.u_macro.clk   ce_in       9.3
+gen_slice[3].u_slice.u_sram.u_macro.clk   ce_in       9.3
+gen_slice[4].u_slice.u_sram.u_macro.clk   ce_in       9.3
+gen_slice[5].u_slice.u_sram.u_macro.clk   ce_in       9.3
+gen_slice[6].u_slice.u_sram.u_macro.clk   ce_in       9.3
+gen_slice[7].u_slice.u_sram.u_macro.clk   ce_in       9.3
+gen_slice[8].u_slice.u_sram.u_macro.clk   ce_in       9.3
+gen_slice[9].u_slice.u_sram.u_macro.clk   ce_in       9.3
+gen_slice[10].u_slice.u_sram.u_macro.clk  ce_in       9.3
+gen_slice[11].u_slice.u_sram.u_macro.clk  ce_in       9.3
+gen_slice[12].u_slice.u_sram.u_macro.clk  ce_in       9.3
+gen_slice[13].u_slice.u_sram.u_macro.clk  ce_in       9.3
+gen_slice[14].u_slice.u_sram.u_macro.clk  ce_in       9.3
+gen_slice[15].u_slice.u_sram.u_macro.clk  ce_in       9.3
+u_bitmap.u_sram.u_macro.rclk              ren_in      9.7
+u_bitmap.u_sram.u_macro.wclk              wen_in      76.9
+u_intake.u_map.u_macro.clk                ce_in       77.4
+u_staging.u_sram_even.u_macro.clk         ce_in       14.6
+u_staging.u_sram_odd.u_macro.clk          ce_in       14.6
+========================================  ==========  ===========
+
+Derivation of the goal
+~~~~~~~~~~~~~~~~~~~~~~
+
+A gated pin draws its 3.23 mW in the share of cycles in which its gate is
+open. For the banks and the bitmap write port this is the macro's own share
+from the table above. The other gates take a wider enable (see `Clock gates
+and their enables`_), which is open for longer:
+
+===============  ====  ==============================  =========  ========================
+Clock pins       Pins  Gate open                       Share (%)  Power (mW)
+===============  ====  ==============================  =========  ========================
+state banks      16    own enable                      9.3        16 x 3.23 x 0.093 = 4.81
+bitmap write     1     own enable                      76.9       3.23 x 0.769 = 2.48
+bitmap read      1     the whole scan                  9.7        3.23 x 0.097 = 0.31
+page map         1     intake head, restore mode,      78         3.23 x 0.78 = 2.52
+                       control access, wipe
+staging          2     the whole save or restore       47         2 x 3.23 x 0.47 = 3.04
+total            21                                               13.16
+===============  ====  ==============================  =========  ========================
+
+The shares of the bitmap read, the page map and the staging gates are
+estimates (about 9.7%, 78% and 47%). The macro clock pins fall from 67.8 mW
+to about 13 mW, and the grade from 147.9 mW to 147.9 - 67.8 + 13.2 = 93.3 mW,
+about 93 mW. The goal of 105 mW leaves about 12 mW for the gates themselves,
+the longer tree behind them and the error of the estimate.
+
+Clock gates and their enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is ``eco/rtl-2.1.patch`` on top of the release 1.3 RTL. Each
+SRAM wrapper drives its macro clock pin, or for the bitmap each of its two,
+through a ``gctx_clock_gate`` of its own. The macro's chip enable, write
+enable, address and data pins are driven exactly as in release 1.3, so an
+enabled cycle is unchanged. Every gate has its test enable on ``scan_en``,
+which ``gctx_staging`` now takes from the top as well.
+
+A gate's clock leads its macro pin by the gate's delay, so its enable must
+arrive earlier than the macro's. The banks and the bitmap write port take
+their own enables, which come from registers. The other three macro enables
+are late at 833 ps even before the gate's lead, and their gates take an
+enable from registers that is 1 in every cycle in which a term of the macro
+enable can be 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 32 24
+
+   * - Gate
+     - Gate enable
+     - Terms of the macro enable covered
+     - Gate enable is 1
+   * - ``gen_slice[N].u_slice.u_sram.u_clock_gate``
+     - ``access_q``
+     - the bank's own enable, reads and writes
+     - in each cycle in which the bank is read or written
+   * - ``u_bitmap.u_sram.u_write_gate``
+     - ``set_valid_q || clear_busy_q``
+     - the write port's own enable, bit sets and row clears
+     - in each cycle in which a bit is set or a row is cleared
+   * - ``u_intake.u_map.u_clock_gate``
+     - ``head_valid_q || restore_mode || turn_q || wipe_q``
+     - ``source_valid`` (``head_leave`` in intake mode, ``restore_valid &&
+       !turn_q`` in restore mode), the control access in ``turn_q`` and the
+       wipe
+     - while the intake head holds a write, through restore mode, in each
+       cycle of an AXI4-Lite map access and through the wipe after a reset
+       of both domains
+   * - ``u_staging.u_sram_even.u_clock_gate``,
+       ``u_staging.u_sram_odd.u_clock_gate``
+     - ``stage_active`` from ``gctx_ctrl``
+     - the writes and reads of a save (``beat_valid``,
+       ``mem_read_request``) and of a restore (``return_valid``,
+       ``expander_read_request``)
+     - while the main sequencer is in state SAVE or RESTORE
+   * - ``u_bitmap.u_sram.u_read_gate``
+     - ``read_clock_enable`` from the scanner, equal to ``running``
+     - the row reads that stay on a row (``stay``) and that move to the
+       next (``move``)
+     - while the scan runs (phase ``SCAN_RUN``)
+
+The late terms are these, each given as its slack at 833 ps before the gate's
+lead. The map enable waits for the dirty-row OR in ``write_ok`` (about
++32 ps). The staging enables wait for the memory port's grant (+7.7 ps). The
+bitmap read enable waits for the scanner's issue decision (+26 ps).
+
+Each wrapper asserts at every ``clk`` edge that its gate enable is 1
+whenever the macro enable is 1, port by port for the bitmap. The sign-off
+bench is built without assertions, so these run in the four-state
+simulator's bench runs (``make gated-bench``). ``make gated-assertion-bad``
+runs ``test=page_map`` with the map gate missing ``turn_q`` and passes only
+if the map wrapper's assertion stops the run.
+
+Proof
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 28 32
+
+   * - Check
+     - Where
+     - Result required
+   * - synthesized 2.1 netlist against the release 1.3 RTL, with the 21
+       macro clock pins (``clk``, ``rclk``, ``wclk``) set apart
+     - ``make gated-eqcheck-1.3``
+     - EQUIVALENT, which shows every register and every other macro input
+       unchanged
+   * - the same netlist against the release 1.2 RTL, which lacks the
+       release 1.3 clear term
+     - ``make gated-eqcheck-1.3-bad``
+     - NOT-EQUIVALENT
+   * - final netlist against the 2.1 RTL
+     - sign-off equivalence of the release 2.1 run
+     - equivalent, which shows each macro clock pin driven by its own gate
+   * - the seven fault cases on the gate enables
+     - ``signoff/gctx-gated.toml``
+     - each fails the locked bench
+   * - the wrapper assertion on a fault
+     - ``make gated-assertion-bad``
+     - the assertion fires
+
+Each fault case drops one term from a gate enable:
+
+==================================  ================  ======================================
+Case (``tests/cases/``)             Gate              Term missed
+==================================  ================  ======================================
+``fault_gate_bank_read.patch``      banks             reads
+``fault_gate_bank_write.patch``     banks             writes
+``fault_gate_stage_restore.patch``  staging           the restore
+``fault_gate_map_turn.patch``       page map          control accesses (``turn_q``)
+``fault_gate_map_wipe.patch``       page map          the wipe (``wipe_q``)
+``fault_gate_bitmap_read.patch``    bitmap read       reads that repeat a row
+``fault_gate_bitmap_clear.patch``   bitmap write      the row clear (``clear_busy_q``)
+==================================  ================  ======================================
+
+The configuration also keeps release 2.0's two faults on the release 1.3
+clear term, as ``fault_skip_clear_unheld_2.1.patch`` and
+``fault_skip_control_reset_2.1.patch`` on the 2.1 sources.
+
+A mutant that only widens a gate enable clocks a macro that is not enabled,
+which changes nothing at the ports. If such a mutant survives, it is listed
+with that reason.
+
+Clock tree
+~~~~~~~~~~
+
+The shared tree step (``flow/cts.tcl``) sets each macro clock pin aside while
+it builds the register tree. It then hangs the pins on clock buffers of their
+own, one for each bank pair and one for each other macro, fed from up to three
+levels above the nearest leaf. Each buffer is sized, and its feed chosen, so
+that its macro pins land at the mean register arrival less 25 ps at SS.
+
+On the 2.1 netlist that step would cut every gate off its macro pin. With
+``FLOW_MACRO_CLOCK_GATES`` set, the step keeps each macro pin on its gate and
+sets the gate's clock pin aside instead. It hangs the gate on the buffer,
+places it beside its macro pin and sizes it from ``ICGx2`` to ``ICGx5``,
+taking the smallest that gives at most 100 ps of slew at the macro pin at
+SS. The macro views' tables end at 227 ps, and the wrapper's ``ICGx1`` gives
+about 270 ps. The buffer is then sized and fed as in release 2.0, to the same
+target at the macro pin. Because the gate adds about 60 to 90 ps, the buffer
+may be fed up to six levels above the leaf in place of three.
+
+Only release 2.1 sets the variable. Releases 1.x and 2.0 leave it unset, so
+their rebuilt layouts stay equal to the released ones.
