@@ -155,8 +155,25 @@ dict for {group pins} $macro_groups {
     set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] clkbuf_macro_$group]
     set net [odb::dbNet_create $block clknet_macro_$group]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $feeds 0]
-    [$buffer findITerm Y] connect $net
+    set tap ""
+    if {!$macro_gates} {
+        [$buffer findITerm A] connect [lindex $feeds 0]
+        [$buffer findITerm Y] connect $net
+    } else {
+
+        # tap a gated group's feed beside its driver
+        # A gated group is fed high in the tree, and the long wire to it slowed every register
+        # below that net by about 30 ps. The tap carries the wire on a net of its own.
+        set tap [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clktap_macro_$group]
+        set tap_net [odb::dbNet_create $block clknet_tap_$group]
+        $tap_net setSigType CLOCK
+        [$tap findITerm A] connect [lindex $feeds 0]
+        [$tap findITerm Y] connect $tap_net
+        [$buffer findITerm A] connect $tap_net
+        [$buffer findITerm Y] connect $net
+        $tap setLocation {*}[[[driver_of [lindex $feeds 0]] getInst] getLocation]
+        $tap setPlacementStatus PLACED
+    }
     foreach iterm $pins {
         if {!$macro_gates} {
             $iterm connect $net
@@ -172,7 +189,7 @@ dict for {group pins} $macro_groups {
     }
     $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
-    lappend macro_buffers [list $buffer $pins $feeds]
+    lappend macro_buffers [list $buffer $pins $feeds $tap]
 }
 detailed_placement
 
@@ -219,13 +236,21 @@ if {$macro_gates} {
     }
 }
 foreach entry $macro_buffers {
-    lassign $entry buffer pins feeds
+    lassign $entry buffer pins feeds tap
     set sta_pins [lmap iterm $pins { sta::find_pin [$iterm getName /] }]
-    set input [$buffer findITerm A]
+    set input [expr {$tap eq "" ? [$buffer findITerm A] : [$tap findITerm A]}]
     set best ""
     foreach feed $feeds {
+
+        # a tap goes beside a cell, so the clock port's own net is left to the ungated groups
+        if {$tap ne "" && [driver_of $feed] eq ""} {
+            continue
+        }
         $input disconnect
         $input connect $feed
+        if {$tap ne ""} {
+            $tap setLocation {*}[[[driver_of $feed] getInst] getLocation]
+        }
         foreach size $sizes {
             $buffer swapMaster [$db findMaster $size]
             set error [tcl::mathfunc::max {*}[lmap pin $sta_pins { expr {abs([arrival_mid $pin slow] - $target)} }]]
@@ -238,6 +263,10 @@ foreach entry $macro_buffers {
     lassign $best feed size
     $input disconnect
     $input connect $feed
+    if {$tap ne ""} {
+        $tap setLocation {*}[[[driver_of $feed] getInst] getLocation]
+        set_dont_touch [get_cells [$tap getName]]
+    }
     $buffer swapMaster [$db findMaster $size]
     set_dont_touch [get_cells [$buffer getName]]
     puts [format "cts: %s %s on %s, %d macro clock pins at %s ps" [$buffer getName] $size [$feed getName] \
