@@ -45,6 +45,8 @@ POWER_PINS = {"VDD", "VSS"}
 
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SPARE = re.compile(r"^spare_(\d+)_")
+MACRO_GATE = re.compile(r"\.(u_sram\w*|u_map)\.u_(clock|read|write)_gate\.u_cell$")
+MACRO_GATE_COUNT = 21
 VIA_PREFIX = "VIA_"
 ROUTING_LAYERS = [
     ("M2", "#4e79a7"), ("M3", "#59a14f"), ("M4", "#e15759"),
@@ -66,6 +68,8 @@ SPARE_GROWTH = 1.2
 USED_FILL = "#ffd400"
 USED_FRAME = "#101010"
 USED_GROWTH = 2.4
+GATE_FILL = "#00b0f0"
+GATE_FRAME = "#101010"
 REROUTED_FILL = "#ff00c8"
 REROUTED_GROWTH = 0.35
 ROUTED_CELL_FILL = "#eceef1"
@@ -194,11 +198,12 @@ def macro_group(name):
     return None
 
 
-def collect_instances(layout, masters, used_names=()):
+def collect_instances(layout, masters, used_names=(), mark_gates=False):
     top = layout.top_cell()
     macros, cells, registers, strays = [], [], [], []
     spares = {}
     used = []
+    gates = []
     skipped = 0
     for instance in top.each_inst():
         master = instance.cell.name
@@ -223,6 +228,8 @@ def collect_instances(layout, masters, used_names=()):
                 used.append(box)
         elif kind == "CORE":
             (registers if REGISTER.match(master) else cells).append(box)
+            if mark_gates and master.startswith("ICG") and MACRO_GATE.search(instance.property(1) or ""):
+                gates.append(box)
         else:
             skipped += 1
 
@@ -243,7 +250,9 @@ def collect_instances(layout, masters, used_names=()):
         raise PictureError("; ".join(problems))
     if len(used) != len(used_names):
         raise PictureError(f"{len(used_names)} used spares named, {len(used)} found")
-    return macros, cells, registers, skipped, list(spares.values()), used
+    if mark_gates and len(gates) != MACRO_GATE_COUNT:
+        raise PictureError(f"{len(gates)} macro clock gates found, {MACRO_GATE_COUNT} expected")
+    return macros, cells, registers, skipped, list(spares.values()), used, gates
 
 
 def collect_pins(layout, die):
@@ -386,7 +395,7 @@ def draw_legend(canvas, entries, left, middle, label_layer):
         x += size.width() + um(5.0)
 
 
-def draw(die, core, macros, cells, registers, pins, regions, routing, spares, used=(), rerouted=None):
+def draw(die, core, macros, cells, registers, pins, regions, routing, spares, used=(), rerouted=None, gates=()):
     canvas = Canvas()
     routed = routing is not None
 
@@ -405,6 +414,7 @@ def draw(die, core, macros, cells, registers, pins, regions, routing, spares, us
     spare_layer = canvas.layer("spare clusters", fill=SPARE_FILL, frame=SPARE_FRAME)
     rerouted_layer = canvas.layer("rerouted nets", fill=REROUTED_FILL)
     used_layer = canvas.layer("used spares", fill=USED_FILL, frame=USED_FRAME, width=2)
+    gate_layer = canvas.layer("macro clock gates", fill=GATE_FILL, frame=GATE_FRAME, width=2)
     halo_layer = canvas.layer("halo", fill="#ffffff")
     label_layer = canvas.layer("labels", fill=LABEL_COLOR)
     pin_layers = {name: canvas.layer(f"{name} pins", fill=color) for name, _, color in INTERFACES}
@@ -435,6 +445,10 @@ def draw(die, core, macros, cells, registers, pins, regions, routing, spares, us
     for box in used:
         canvas.add(used_layer, db.Region(box.enlarged(um(USED_GROWTH), um(USED_GROWTH))))
 
+    # mark the macro clock gates, grown to show
+    for box in gates:
+        canvas.add(gate_layer, db.Region(box.enlarged(um(USED_GROWTH), um(USED_GROWTH))))
+
     # draw the macros
     for _, group, box in macros:
         canvas.add(macro_fill[group], db.Region(box))
@@ -451,6 +465,8 @@ def draw(die, core, macros, cells, registers, pins, regions, routing, spares, us
         entries.append(("spare clusters", spare_layer))
     if used:
         entries.append(("used spares", used_layer))
+    if gates:
+        entries.append(("macro clock gates", gate_layer))
     if rerouted is not None:
         entries.append(("rerouted nets", rerouted_layer))
     legend_middle = die.bottom - um(PIN_LENGTH + 3.0 + TEXT_HEIGHT + LEGEND_HEIGHT / 2)
@@ -493,6 +509,7 @@ def main():
     parser.add_argument("--lef-dir", type=pathlib.Path)
     parser.add_argument("--routed", action="store_true", help="also draw the signal routing")
     parser.add_argument("--width", type=int, help="picture width in pixels")
+    parser.add_argument("--mark-gates", action="store_true", help="mark the clock gate of each macro clock pin")
     parser.add_argument("--record", type=pathlib.Path,
                         help="record of a metal-only change, whose used spares are marked, and with --routed its "
                              "rerouted nets")
@@ -532,12 +549,14 @@ def main():
                     touched.add(words[1])
             if not used_names or not touched:
                 raise PictureError(f"{arguments.record} names no used spare or no touched net")
-        macros, cells, registers, skipped, spares, used = collect_instances(layout, masters, used_names)
+        macros, cells, registers, skipped, spares, used, gates = collect_instances(layout, masters, used_names,
+                                                                                   arguments.mark_gates)
         say(f"{len(macros)} macros in {len({group for _, group, _ in macros})} kinds, "
             f"{len(cells) + len(registers)} standard cells ({len(registers)} registers), "
             f"{skipped} fill and tap cells left out")
         pins = collect_pins(layout, die)
-        say(f"{len(pins)} signal pins, {len(spares)} spare clusters")
+        say(f"{len(pins)} signal pins, {len(spares)} spare clusters"
+            + (f", {len(gates)} macro clock gates" if arguments.mark_gates else ""))
 
         regions = db.Region()
         for layer in layout.layer_indexes():
@@ -572,7 +591,7 @@ def main():
             if not found:
                 raise PictureError("no wire of a touched net found")
 
-        canvas = draw(die, core, macros, cells, registers, pins, regions, routing, spares, used, rerouted)
+        canvas = draw(die, core, macros, cells, registers, pins, regions, routing, spares, used, rerouted, gates)
         target = db.DBox(die.enlarged(um(MARGIN), um(MARGIN))) * DBU
         target.bottom -= LEGEND_HEIGHT + 2.0
         width = arguments.width or (1600 if arguments.routed else 1200)
