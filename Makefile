@@ -203,9 +203,9 @@ signoff-early: $(FLOW_BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # continuous integration: the test command that the README names
-# The function checks run on the newest design, release 2.0. Release 1.0's RTL and bench are
-# frozen, so their function checks are left to make signoff.
-ci: test-model fast-ci ci-flow eqcheck check-floorplan-bad signoff-early check-figures own-checks-bad clock-report-bad \
+# The function checks run on the newest design, release 2.1. The RTL and bench of the earlier
+# releases are frozen, so their function checks are left to make signoff.
+ci: test-model gated-ci fast-ci-flow ci-flow eqcheck check-floorplan-bad signoff-early check-figures own-checks-bad clock-report-bad \
     worst-paths-bad handoff-sdc-written-bad skip-model skip-patch-placed eco-patch-bad skip-start-check-bad \
     skip-eco-check-bad spare-ci metal-model metal-ci
 	@echo "ci: passed"
@@ -218,7 +218,7 @@ $(FLOW_BUILD)/ir.rpt: $(FLOW_BUILD)/placed.odb flow/ir.tcl flow/setup.tcl flow/s
 	$(call run_analysis,ir,$(FLOW_BUILD)/placed.odb)
 
 # full sign-off from a clean checkout: release 1.0, then each later release on top of the one
-# before, then the 1.2 GHz grade
+# before, then the 1.2 GHz grade and its gated revision
 .PHONY: signoff signoff-1.0
 signoff:
 	@status=0; \
@@ -227,8 +227,9 @@ signoff:
 	$(MAKE) --no-print-directory spare-signoff || status=1; \
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
+	$(MAKE) --no-print-directory gated-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see signoff/pending"; exit 1; fi; \
-	echo "signoff: releases 1.0, 1.1, 1.2, 1.3 and 2.0 signed off"
+	echo "signoff: releases 1.0, 1.1, 1.2, 1.3, 2.0 and 2.1 signed off"
 
 # release 1.0: every stage to GDS, the views, the command and the own checks
 # Every part runs even after one has failed, so that one call reports all misses.

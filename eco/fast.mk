@@ -60,7 +60,7 @@ FAST_KEEP := $(addprefix -o ,$(addprefix $(FAST_BUILD)/,final.odb final.def fina
 .PHONY: fast-signoff-function fast-paths fast-check-floorplan fast-early fast-eqcheck-placed fast-handoff \
     fast-pictures fast-spare-check fast-abstract-check fast-eqcheck fast-own-checks fast-start-checks \
     fast-signoff fast-release fast-record fast-drc-seeds fast-abstract-check-bad fast-scan-hold fast-scan-hold-bad \
-    fast-grid-check fast-stage-cells fast-stage-cells-bad fast-ci
+    fast-grid-check fast-stage-cells fast-stage-cells-bad fast-ci fast-ci-flow
 
 # function checks of release 2.0: the release 1.3 RTL and its locked bench at 833 ps
 fast-signoff-function: fast-sources
@@ -203,8 +203,11 @@ fast-drc-seeds: fast-final
 
 # release 2.0 in continuous integration: its function checks, its flow through the spares with the
 # floorplan, early and equivalence checks, and the bad cases of its abstract check and figure scripts
-fast-ci: fast-signoff-function fast-check-floorplan fast-early fast-eqcheck-placed fast-abstract-check-bad \
-    fast-scan-hold-bad fast-stage-cells-bad
+fast-ci: fast-signoff-function fast-ci-flow
 	@echo "fast-ci: passed"
+
+fast-ci-flow: fast-check-floorplan fast-early fast-eqcheck-placed fast-abstract-check-bad fast-scan-hold-bad \
+    fast-stage-cells-bad
+	@echo "fast-ci-flow: passed"
 
 endif

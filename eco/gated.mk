@@ -171,7 +171,8 @@ gated-handoff: gated-final
 gated-pictures: gated-final
 	@for picture in $(GATED_BUILD)/layout.png $(GATED_BUILD)/layout_routed.png; do \
 	    if [ -e $$picture ] && [ $$picture -ot $(GATED_BUILD)/final.def ]; then rm $$picture; fi; done
-	$(MAKE) --no-print-directory layout-pictures FLOW_BUILD=$(GATED_BUILD) $(GATED_KEEP)
+	$(MAKE) --no-print-directory layout-pictures FLOW_BUILD=$(GATED_BUILD) LAYOUT_PICTURE="$(LAYOUT_PICTURE) --mark-gates" \
+	    $(GATED_KEEP)
 
 # spare share and reach on the final layout
 gated-spare-check: gated-final
