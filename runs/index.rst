@@ -289,3 +289,33 @@ the routing reserve. Area is standard-cell area.
      - 0 in 162 windows
      - 5,898
      - `release 2.0 <26-release-2.0.rst>`_
+   * - 28
+     - 71d230d
+     - release 2.0's power by group and each macro's enabled share, from the sign-off run 27
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `where release 2.0's power goes <28-power-2.0.rst>`_
+   * - 29
+     - 2c41332
+     - release 2.1, synthesis and placement at 833 ps with the gate enables' slack
+     - +43.8
+     - 0
+     - 
+     - 
+     - 
+     - 5,617
+     - `first placement of release 2.1 <29-first-placement-gated.rst>`_
+   * - 30
+     - 5d52076 to a2e582d
+     - release 2.1, attempts a to c of the tree step through routing; sign-off slack, clocks, electrical and power groups of b and c
+     - +43.7
+     - 0
+     - +3.0
+     - not kept
+     - 
+     - 5,833
+     - `closing release 2.1 <30-closure-gated.rst>`_
