@@ -10,7 +10,7 @@ shadow and replays every register downstream. This document gives what is
 seen at the ports and registers, fully enough to verify the block from it.
 The Garcinia-CTX plan gives the internal structure.
 
-This document describes releases 1.1 to 2.0. Release 1.1 adds the drain
+This document describes releases 1.1 to 2.1. Release 1.1 adds the drain
 skip mask (`DRAIN_SKIP`), with which you name the downstream stages that a
 drain passes over, for example stages that are power-gated and whose
 acknowledge is clamped. Release 1.0 lacks that register, answers an access
@@ -19,8 +19,11 @@ to 0x02C with SLVERR and drains every stage. With `DRAIN_SKIP` at 0 release
 1.1. Release 1.3 keeps `DRAIN_SKIP` through a reset of the control domain
 alone and clears it only on a reset of both domains together (see
 `Resets`_). Release 2.0 is the 1.2 GHz grade of the block, with the release
-1.3 function cycle for cycle at the ports. Every other rule is the same in
-all releases, and every text for release 1.3 holds for release 2.0. Text marked
+1.3 function cycle for cycle at the ports, and release 2.1 is that grade with
+each macro clocked only in the cycles in which it can be enabled, again with
+the release 1.3 function cycle for cycle at the ports. Every other rule is the
+same in all releases, and every text for release 1.3 holds for releases 2.0
+and 2.1. Text marked
 "(release 1.1)" holds from release 1.1 on, and text marked with a list of
 releases holds for those releases only.
 
@@ -45,7 +48,7 @@ Ports
    * - `clk`
      - in
      - 1
-     - Main clock, 943 ps (833 ps in release 2.0).
+     - Main clock, 943 ps (833 ps in releases 2.0 and 2.1).
    * - `rst_n`
      - in
      - 1
