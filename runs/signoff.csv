@@ -31,6 +31,22 @@ gctx-fast,setup_slack_ns,0.062343
 gctx-fast,synth_cells,26882
 gctx-fast,timed_endpoints,40662
 gctx-fast,wire_length_um,373616
+gctx-gated,bench_full_restore_cycles,4096
+gctx-gated,bench_full_save_cycles,544
+gctx-gated,bench_save_start_cycles,15
+gctx-gated,cell_area_um2,5836.88
+gctx-gated,core_area_um2,27970.9
+gctx-gated,die_area_um2,30051.7
+gctx-gated,excepted_endpoints,8
+gctx-gated,exceptions,6
+gctx-gated,hold_slack_ns,0.00299
+gctx-gated,max_delays_ns,10.833
+gctx-gated,period_ns,0.833
+gctx-gated,power_mw,93.3103
+gctx-gated,setup_slack_ns,0.043691
+gctx-gated,synth_cells,26927
+gctx-gated,timed_endpoints,40706
+gctx-gated,wire_length_um,364372
 gctx-metal,bench_full_restore_cycles,4096
 gctx-metal,bench_full_save_cycles,544
 gctx-metal,bench_save_start_cycles,15
