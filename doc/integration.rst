@@ -276,6 +276,67 @@ All release 2.0 figures come from run 27, its release run, and the views from
 ``make fast-handoff``, in ``build/handoff-2.0/``.
 
 
+Release 2.1, gated macro clocks on the 1.2 GHz grade
+----------------------------------------------------
+
+Release 2.1 is a lower-power revision of the 1.2 GHz grade. Each of the 21
+macro clock pins is driven through a clock gate of its own, so that a macro
+sees a clock edge only in a cycle in which it can be enabled. The function,
+the clocks and the port budgets are release 2.0's, and the slot is the same:
+the outline, the pins and their order, the supply pins and the power grid
+are unchanged, so a floorplan of the chip takes any release of either grade
+without a change. The layout inside is built anew, so the timing model, the
+port-register arrival and the power differ from release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View or figure
+     - Release 2.1 against release 2.0
+   * - outline, pins, pin order, LEF
+     - unchanged: ``gctx.lef`` equals release 2.0's line for line, and the
+       pin blocks are held to release 1.3's by the recorded digest
+   * - power grid and supply pins
+     - unchanged: every supply wire of the DEF equals release 1.3's
+   * - register map, function and clocks
+     - release 2.0's: the release 1.3 function cycle for cycle at the ports,
+       ``clk`` at 833 ps and ``clk_ctl`` at 1,666 ps
+   * - port budgets
+     - release 2.0's external delays, from the mean register arrival
+   * - port-register arrival
+     - mean 246.0 ps at SS (range 22.0 ps) and 147.2 ps at FF for the
+       intake, replay and memory registers together, against 239.5 ps and
+       144.1 ps. Balance the command processor and the memory client to
+       these figures.
+   * - ``gctx_slow.lib``, ``gctx_fast.lib``
+     - renewed, with the same pins, arcs and 5,196 tables as release 2.0's;
+       the values and, in 658 tables at SS and 726 at FF, the index axes
+       differ. Time the top with the new models.
+   * - power
+     - 93.3 mW at SS in the workload run at 833 ps, against 147.9 mW, of
+       which 87.2 mW are the macros (estimates, as for release 1.0) and
+       13.2 mW their clock pins. A macro now draws its clock energy only in
+       the cycles in which its gate is open.
+   * - static IR drop
+     - 1.50% on VDD and 1.42% on VSS at SS, with the macro powers scaled
+       to 1.2 GHz
+   * - spare cells
+     - 84 clusters of the release 1.2 kinds, 1,176 cells, placed before the
+       clock tree as in release 2.0. Their places and names differ from
+       release 2.0's, so ``gctx_spare_cells.csv`` of release 2.1 serves a
+       metal-only change of this release only.
+   * - scan chains
+     - 16 chains of 565 to 581 flops, ordered leaf by leaf of the clock
+       tree, listed in ``gctx_scan_chains.txt``. In ``shift`` every macro
+       clock gate is open, since its test enable is ``scan_en``.
+   * - ``gctx_func.sdc``, ``gctx_shift.sdc``
+     - unchanged from release 2.0
+
+All release 2.1 figures come from run 32, its release run, and the views from
+``make gated-handoff``, in ``build/handoff-2.1/``.
+
+
 Outline and placement
 ---------------------
 

@@ -1347,7 +1347,11 @@ taking the smallest that gives at most 100 ps of slew at the macro pin at
 SS. The macro views' tables end at 227 ps, and the wrapper's ``ICGx1`` gives
 about 270 ps. The buffer is then sized and fed as in release 2.0, to the same
 target at the macro pin. Because the gate adds about 60 to 90 ps, the buffer
-may be fed up to six levels above the leaf in place of three.
+may be fed up to six levels above the leaf in place of three. It is fed
+through a tap, a BUFx12f placed beside the driver of the chosen tree net, so
+that the long wire to the group loads a net of its own and not the tree:
+hung straight on a level-1 net, nine groups slowed every register below it
+by about 30 ps and broke the skew limit (run 30).
 
 Only release 2.1 sets the variable. Releases 1.x and 2.0 leave it unset, so
 their rebuilt layouts stay equal to the released ones.
