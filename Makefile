@@ -205,11 +205,12 @@ signoff-early: $(FLOW_BUILD)/placed.odb
 # continuous integration: the test command that the README names
 # The function checks run on the newest design, release 2.1. The RTL and bench of the earlier
 # releases are frozen, so their function checks are left to make signoff. Release 2.0's flow
-# checks are left to make signoff too, since release 2.1 runs the same flow with one more
-# setting, and both together took 28 minutes.
-ci: test-model gated-ci fast-abstract-check-bad fast-scan-hold-bad fast-stage-cells-bad ci-flow eqcheck check-floorplan-bad signoff-early check-figures own-checks-bad clock-report-bad \
-    worst-paths-bad handoff-sdc-written-bad skip-model skip-patch-placed eco-patch-bad skip-start-check-bad \
-    skip-eco-check-bad spare-ci metal-model metal-ci
+# checks, and release 1.0's placed equivalence and early checks, are left to make signoff too:
+# release 2.1 runs the same flow and the same two checks on its own placement, and with them all
+# continuous integration took 28 minutes.
+ci: test-model gated-ci fast-abstract-check-bad fast-scan-hold-bad fast-stage-cells-bad ci-flow check-floorplan-bad \
+    check-figures own-checks-bad clock-report-bad worst-paths-bad handoff-sdc-written-bad skip-model skip-patch-placed \
+    eco-patch-bad skip-start-check-bad skip-eco-check-bad spare-ci metal-model metal-ci
 	@echo "ci: passed"
 
 # static IR drop of the placed design

@@ -132,7 +132,7 @@ GATED_KEEP := $(addprefix -o ,$(addprefix $(GATED_BUILD)/,final.odb final.def fi
 
 .PHONY: gated-paths gated-gates gated-check-floorplan gated-early gated-eqcheck-placed gated-handoff gated-pictures \
     gated-spare-check gated-stage-cells gated-scan-hold gated-abstract-check gated-grid-check gated-eqcheck \
-    gated-own-checks gated-power-groups gated-power-groups-bad gated-start-checks gated-signoff gated-release \
+    gated-own-checks gated-power-groups fast-power-groups gated-power-groups-bad gated-start-checks gated-signoff gated-release \
     gated-record gated-drc-seeds gated-ci
 
 # worst setup endpoints by class at placement and after the tree
@@ -207,12 +207,15 @@ gated-own-checks: gated-final
 	    CHECK_SYNTH_NETLIST=$(GATED_BUILD)/synth/gctx.v CHECK_CHAINS=$(GATED_BUILD)/scan_chains.txt \
 	    CHECK_BUILD=$(BUILD)/checks-2.1
 
-# power by group and the share of cycles in which each macro is enabled, from a sign-off run
+# power by group and the share of cycles in which each macro is enabled, from the sign-off run
 POWER_GROUPS = python3 scripts/power_groups.py
 
 gated-power-groups:
-	$(POWER_GROUPS) --limits $(FAST_LIMITS) --report-dir $(SIGNOFF_OUT)/gctx-fast --out $(GATED_BUILD)/power_groups_2.0.rst
 	$(POWER_GROUPS) --limits $(GATED_LIMITS) --report-dir $(SIGNOFF_OUT)/gctx-gated --out $(GATED_BUILD)/power_groups_2.1.rst
+
+# the same for release 2.0, once its sign-off run has been made (make fast-signoff)
+fast-power-groups:
+	$(POWER_GROUPS) --limits $(FAST_LIMITS) --report-dir $(SIGNOFF_OUT)/gctx-fast --out $(GATED_BUILD)/power_groups_2.0.rst
 
 # An instance table without its leakage column must fail.
 gated-power-groups-bad:
@@ -235,7 +238,7 @@ gated-signoff: gated-final gated-handoff gated-pictures
 	$(MAKE) --no-print-directory gated-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory gated-bench || status=1; \
 	$(MAKE) --no-print-directory gated-assertion-bad || status=1; \
-	$(MAKE) --no-print-directory gated-eqcheck-1.3 || status=1; \
+	$(MAKE) --no-print-directory gated-eqcheck-1.3 gated-eqcheck-1.3-bad || status=1; \
 	signoff run $(GATED_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(WORST_PATHS) $(SIGNOFF_OUT)/gctx-gated --out $(GATED_BUILD)/worst_paths.rst || status=1; \
 	$(MAKE) --no-print-directory gated-power-groups || status=1; \
@@ -275,9 +278,10 @@ gated-drc-seeds: gated-final
 	exit $$status
 
 # release 2.1 in continuous integration: its function checks with the wrapper assertions, its
-# flow through the spares with the floorplan, early and equivalence checks, and the bad cases
+# flow through the spares with the floorplan, early and equivalence checks, and a bad case
+# The equivalence with release 1.3 and its bad case run in gated-signoff, to keep this short.
 gated-ci: gated-signoff-function gated-bench gated-assertion-bad gated-check-floorplan gated-early \
-    gated-eqcheck-placed gated-eqcheck-1.3 gated-eqcheck-1.3-bad gated-power-groups-bad
+    gated-eqcheck-placed gated-power-groups-bad
 	@echo "gated-ci: passed"
 
 endif
