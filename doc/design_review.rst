@@ -773,7 +773,7 @@ workload activity and the gate enable slacks at 833 ps (rows G1 to G3).
        2.0 leave the variable unset and rebuild to their released DEFs.
      - the flow variable, the equivalence check of the final netlist with
        the 2.1 RTL, the power figure and the start checks of the release
-       2.1 run
+       2.1 run (run 33)
    * - G3
      - Into a 25 fF macro clock pin at SS an ``ICGx4`` takes 82 to 94 ps,
        and the wrapper's ``ICGx1`` 128 to 153 ps with about 270 ps of slew,
@@ -791,7 +791,7 @@ workload activity and the gate enable slacks at 833 ps (rows G1 to G3).
        have room for the earlier gate clock (the bank path from
        ``access_q`` to ``ce_in`` has about +486 ps at 833 ps).
      - the clock report (insertion, skew, arrival spread per macro group)
-       and the hold at FF in the release 2.1 run
+       and the hold at FF in the release 2.1 run (run 33)
 
 Suspected and not shown: the scanner's worst path holds four ``FAx1`` and an
 ``OR4x1`` of the L flavour, so that threshold choice alone might not close

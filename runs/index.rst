@@ -319,3 +319,33 @@ the routing reserve. Area is standard-cell area.
      - 
      - 5,833
      - `closing release 2.1 <30-closure-gated.rst>`_
+   * - 31
+     - 173651e
+     - release 2.1, whole sign-off of attempt c with ``--record``, SIGNOFF PASS gctx-gated
+     - +43.7
+     - 0
+     - +3.0
+     - not kept
+     - 0
+     - 5,837
+     - `release 2.1 <31-release-2.1.rst>`_
+   * - 32
+     - d9a71f4
+     - ``make gated-release`` from a clean checkout, SIGNOFF PASS gctx-gated under the release bars with the lock judged; the power groups step failed on release 2.0's missing sign-off output, and the run was stopped
+     - +43.7
+     - 0
+     - +3.0
+     - not kept
+     - 0
+     - 5,837
+     - `release 2.1 <31-release-2.1.rst>`_
+   * - 33
+     - 0e9bb7c
+     - ``make gated-release`` from a clean checkout, SIGNOFF PASS gctx-gated under the release bars with the lock judged; DRC with four more seeds; every check passed
+     - +43.7
+     - 0
+     - +3.0
+     - not kept
+     - 0 in 161 windows
+     - 5,837
+     - `release 2.1 <31-release-2.1.rst>`_
