@@ -333,7 +333,7 @@ port-register arrival and the power differ from release 2.0's.
    * - ``gctx_func.sdc``, ``gctx_shift.sdc``
      - unchanged from release 2.0
 
-All release 2.1 figures come from run 32, its release run, and the views from
+All release 2.1 figures come from run 33, its release run, and the views from
 ``make gated-handoff``, in ``build/handoff-2.1/``.
 
 
