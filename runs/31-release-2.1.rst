@@ -90,6 +90,13 @@ release 1.0 layout, the goals check held the power to 105 mW, and the start
 checks showed that the flow scripts that release 2.1 shares with releases
 1.0 to 2.0 still build each of them unchanged.
 
+.. image:: layout-2.1.png
+   :alt: Release 2.1 layout with the 21 macro clock gates marked in blue beside their macro pins
+
+The picture (``make gated-pictures``, from the DEF of run 33) marks the 21
+macro clock gates in blue, each beside its macro's clock pin, and the 84
+spare clusters in red. ``layout_routed-2.1.png`` shows the routing.
+
 Against release 2.0
 -------------------
 
