@@ -79,9 +79,10 @@ proc standard_cell_area {} {
 }
 
 # free scan_en, so that the shift paths along the chains get hold repair and scan_en a buffer tree
-# At 1.2 GHz half a functional period cannot carry scan_en to every scan flop and clock gate,
-# and sign-off holds it at 0 in the functional mode and times it at 10 ns in shift. With
-# FLOW_SCAN_ENABLE_HOLD_ONLY set, its paths are therefore kept out of setup repair.
+# At 1.2 GHz half a functional period cannot carry scan_en to every scan flop and clock gate.
+# Sign-off holds it at 0 in the functional mode, and from release 2.2 times it in shift against
+# that mode's port budget (constraints/gctx_fast_shift.sdc). With FLOW_SCAN_ENABLE_HOLD_ONLY set,
+# its paths are therefore kept out of setup repair. Releases 2.0 and 2.1 time it in no mode.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     if {[info exists ::env(FLOW_SCAN_ENABLE_HOLD_ONLY)] && $::env(FLOW_SCAN_ENABLE_HOLD_ONLY)} {
