@@ -235,6 +235,12 @@ if {$macro_gates} {
         puts [format "cts: %s %s, %.1f ps of slew at %s" [$gate getName] $size $slew [$iterm getName /]]
     }
 }
+# With FLOW_MACRO_TAP_SIZES set, each tap is sized with its buffer. Where one level of the tree
+# lands a group too early and the next too late, a weaker tap on the long wire fills the gap.
+set tap_sizes {BUFx12f_ASAP7_75t_L}
+if {[info exists ::env(FLOW_MACRO_TAP_SIZES)] && $::env(FLOW_MACRO_TAP_SIZES)} {
+    set tap_sizes [lmap drive {12f 8 6f 4 3 2} { string cat BUFx $drive _ASAP7_75t_L }]
+}
 foreach entry $macro_buffers {
     lassign $entry buffer pins feeds tap
     set sta_pins [lmap iterm $pins { sta::find_pin [$iterm getName /] }]
@@ -251,26 +257,35 @@ foreach entry $macro_buffers {
         if {$tap ne ""} {
             $tap setLocation {*}[[[driver_of $feed] getInst] getLocation]
         }
-        foreach size $sizes {
-            $buffer swapMaster [$db findMaster $size]
-            set error [tcl::mathfunc::max {*}[lmap pin $sta_pins { expr {abs([arrival_mid $pin slow] - $target)} }]]
-            if {$best eq "" || $error < $best_error} {
-                set best [list $feed $size]
-                set best_error $error
+        foreach tap_size [expr {$tap eq "" ? {-} : $tap_sizes}] {
+            if {$tap ne "" && [llength $tap_sizes] > 1} {
+                $tap swapMaster [$db findMaster $tap_size]
+            }
+            foreach size $sizes {
+                $buffer swapMaster [$db findMaster $size]
+                set error [tcl::mathfunc::max {*}[lmap pin $sta_pins { expr {abs([arrival_mid $pin slow] - $target)} }]]
+                if {$best eq "" || $error < $best_error} {
+                    set best [list $feed $tap_size $size]
+                    set best_error $error
+                }
             }
         }
     }
-    lassign $best feed size
+    lassign $best feed tap_size size
     $input disconnect
     $input connect $feed
     if {$tap ne ""} {
+        if {[llength $tap_sizes] > 1} {
+            $tap swapMaster [$db findMaster $tap_size]
+        }
         $tap setLocation {*}[[[driver_of $feed] getInst] getLocation]
         set_dont_touch [get_cells [$tap getName]]
     }
     $buffer swapMaster [$db findMaster $size]
     set_dont_touch [get_cells [$buffer getName]]
-    puts [format "cts: %s %s on %s, %d macro clock pins at %s ps" [$buffer getName] $size [$feed getName] \
-        [llength $sta_pins] [join [lmap pin $sta_pins { format %.1f [arrival_mid $pin slow] }] " and "]]
+    set tap_text [expr {$tap eq "" || [llength $tap_sizes] == 1 ? "" : " through a $tap_size tap"}]
+    puts [format "cts: %s %s on %s%s, %d macro clock pins at %s ps" [$buffer getName] $size [$feed getName] \
+        $tap_text [llength $sta_pins] [join [lmap pin $sta_pins { format %.1f [arrival_mid $pin slow] }] " and "]]
 }
 
 report_clock_latency

@@ -58,6 +58,14 @@ source [file dirname [info script]]/scan_stitch.tcl
 
 # buffer the ports and repair slew, load and fanout
 buffer_ports -inputs -outputs
+
+# buffer scan_en too, which the functional SDC holds at 0, so that buffer_ports passes it over
+# With FLOW_SCAN_ENABLE_BUFFER set, the shift mode times scan_en as a switching input, and such
+# a port must drive a single buffer.
+if {[info exists ::env(FLOW_SCAN_ENABLE_BUFFER)] && $::env(FLOW_SCAN_ENABLE_BUFFER)} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports scan_en]] \
+        -buffer_name input_scan_en -net_name scan_en_buffered
+}
 estimate_parasitics -placement
 repair_design -case_ports
 
