@@ -12,7 +12,7 @@ diff -ruN a/tb/gctx_tb.sv b/tb/gctx_tb.sv
 diff -ruN a/tb/gctx_tb_ports.svh b/tb/gctx_tb_ports.svh
 --- a/tb/gctx_tb_ports.svh
 +++ b/tb/gctx_tb_ports.svh
-@@ -0,0 +1,660 @@
+@@ -0,0 +1,862 @@
 +// Garcinia-CTX bench port cases
 +
 +    // ---------------------------------------------------------------------------
@@ -474,6 +474,54 @@ diff -ruN a/tb/gctx_tb_ports.svh b/tb/gctx_tb_ports.svh
 +    endtask
 +
 +    // ---------------------------------------------------------------------------
++    // Answers to requests met by rst_n
++    // ---------------------------------------------------------------------------
++
++    // STATUS reads RESET up to the clk_ctl edge before the first one at which the readies of the
++    // main domain are high again, and a response rises only at a clk_ctl edge. A response shown
++    // before mem_rsp_ready rises after the reset therefore comes while STATUS still reads RESET.
++    // Each cycle below is that of the negedge at which the master samples the signal.
++    longint ready_fell;
++    longint ready_rose;
++    longint answer_seen;
++    int waited_count;
++
++    // Readies low before the pin falls belong to an earlier reset.
++    task automatic watch_main_reset(input bit write, input int fall, input int limit);
++      longint start = cycle;
++      ready_fell = -1;
++      ready_rose = -1;
++      answer_seen = -1;
++      while (cycle - start < longint'(limit) && (ready_rose < 0 || answer_seen < 0)) begin
++        @(negedge clk);
++        if (ready_fell < 0 && !mem_rsp_ready && cycle - start > longint'(fall))
++          ready_fell = cycle;
++        else if (ready_fell >= 0 && ready_rose < 0 && mem_rsp_ready)
++          ready_rose = cycle;
++        if (answer_seen < 0 && (write ? axi_bvalid : axi_rvalid))
++          answer_seen = cycle;
++      end
++    endtask
++
++    // A request taken before the reset reached the main domain and not yet answered then waits
++    // for it, and must be answered before the main domain leaves reset.
++    function automatic void judge_reset_answer(input string what, input longint taken_cycle);
++      if (ready_fell < 0 || ready_rose < 0) begin
++        fail($sformatf("%s: mem_rsp_ready was not seen to fall and rise for the reset", what));
++        return;
++      end
++      if (taken_cycle + 1 > ready_fell || (answer_seen >= 0 && answer_seen < ready_fell))
++        return;
++      waited_count++;
++      if (answer_seen < 0)
++        fail($sformatf("%s: the request waited for the main domain and was not answered before mem_rsp_ready rose, with STATUS out of RESET",
++                       what));
++      else if (answer_seen >= ready_rose)
++        fail($sformatf("%s: the request waited for the main domain and was answered %0d cycles after mem_rsp_ready rose, with STATUS out of RESET",
++                       what, answer_seen - ready_rose));
++    endfunction
++
++    // ---------------------------------------------------------------------------
 +    // Command met by rst_n
 +    // ---------------------------------------------------------------------------
 +
@@ -484,6 +532,7 @@ diff -ruN a/tb/gctx_tb_ports.svh b/tb/gctx_tb_ports.svh
 +      bit rose = 0;
 +      bit abort;
 +      bit refused;
++      longint taken_cycle = -1;
 +      string when = $sformatf("SAVE with rst_n falling after edge w%s", signed_text(fall - 8));
 +      if (held) begin
 +        release_requests();
@@ -498,6 +547,7 @@ diff -ruN a/tb/gctx_tb_ports.svh b/tb/gctx_tb_ports.svh
 +          command_running = 1;
 +          take_skip(skip_register);
 +          axi_write(ADDR_CTRL, COMMAND_SAVE);
++          taken_cycle = u_axi.write_taken_cycle;
 +        end
 +        begin
 +          cycles(fall);
@@ -511,6 +561,7 @@ diff -ruN a/tb/gctx_tb_ports.svh b/tb/gctx_tb_ports.svh
 +          cycles(2);
 +          drain_allowed = 0;
 +        end
++        watch_main_reset(1, fall, fall + 40);
 +        begin
 +          for (int j = 0; j < fall + 8; j++) begin
 +            @(negedge clk);
@@ -521,6 +572,7 @@ diff -ruN a/tb/gctx_tb_ports.svh b/tb/gctx_tb_ports.svh
 +      join
 +      command_running = 0;
 +      drain_allowed = 0;
++      judge_reset_answer(when, taken_cycle);
 +      wait_idle();
 +
 +      // exactly one of ABORT and COMMAND, ABORT once the drain has begun
@@ -546,8 +598,10 @@ diff -ruN a/tb/gctx_tb_ports.svh b/tb/gctx_tb_ports.svh
 +      note("SAVE met by rst_n");
 +      u_downstream.rise_min = 3;
 +      u_downstream.rise_max = 3;
++      waited_count = 0;
 +      for (int fall = 0; fall < 18; fall++)
 +        command_meets_main_reset(fall);
++      note($sformatf("%0d CTRL writes waited for the main domain when rst_n took it", waited_count));
 +      check_idle();
 +    endtask
 +
@@ -607,12 +661,14 @@ diff -ruN a/tb/gctx_tb_ports.svh b/tb/gctx_tb_ports.svh
 +          cycles(5);
 +          rst_n = 1;
 +        end
++        watch_main_reset(write, fall, fall + 40);
 +      join
 +      when = $sformatf("MAP[%0d] read with rst_n falling after edge t%s", SWEEP_PAGE,
 +                       signed_text(fall_cycle - taken_cycle - 1));
 +      if (write)
 +        when = $sformatf("MAP[%0d] write of 0x%08h over 0x%08h with rst_n falling after edge t%s", SWEEP_PAGE,
 +                         fresh, prior, signed_text(fall_cycle - taken_cycle - 1));
++      judge_reset_answer(when, taken_cycle);
 +
 +      // the entry and ERROR once the initialization is over
 +      wait_idle();
@@ -656,22 +712,168 @@ diff -ruN a/tb/gctx_tb_ports.svh b/tb/gctx_tb_ports.svh
 +      clear_errors();
 +    endtask
 +
++    // After a reset of both domains the initialization clears the page map, and an access taken
++    // then waits for the clear without having begun, until rst_n falls `fall` cycles after the
++    // pins rose.
++    task automatic map_access_in_clear(input bit write, input int fall);
++      bit [11:0] address = ADDR_MAP + 12'(4 * SWEEP_PAGE);
++      bit [31:0] data;
++      bit [31:0] entry;
++      bit [31:0] errors;
++      bit [1:0] response;
++      bit lost;
++      longint taken_cycle = -1;
++      string when = $sformatf("MAP[%0d] read taken during the page map clear, rst_n falling %0d cycles after both resets",
++                              SWEEP_PAGE, fall);
++      if (write)
++        when = $sformatf("MAP[%0d] write taken during the page map clear, rst_n falling %0d cycles after both resets",
++                         SWEEP_PAGE, fall);
++      if (held) begin
++        release_requests();
++        wait_acks_low();
++      end
++
++      map_busy++;
++      assert_resets(1, 1, 8);
++      reset_control_model();
++      fork
++        begin
++          if (write) begin
++            u_axi.write(address, sweep_word(fall), 4'hF, response, lost);
++            taken_cycle = u_axi.write_taken_cycle;
++          end else begin
++            u_axi.read(address, data, response, lost);
++            taken_cycle = u_axi.read_taken_cycle;
++          end
++        end
++        begin
++          cycles(fall);
++          rst_n = 0;
++          cycles(5);
++          rst_n = 1;
++        end
++        watch_main_reset(write, fall, fall + 120);
++      join
++      judge_reset_answer(when, taken_cycle);
++
++      // refused, the entry still clear
++      wait_idle();
++      axi_read(address, entry);
++      axi_read(ADDR_ERROR, errors);
++      map_busy--;
++      map_quiet_from = cycle + 8;
++      if (lost)
++        fail($sformatf("%s: the access was lost", when));
++      else if (response != RESPONSE_SLVERR)
++        fail($sformatf("%s: answered %0d, expected SLVERR", when, response));
++      else if (write && (errors & ERROR_MAP) == 0)
++        fail($sformatf("%s: answered SLVERR, but ERROR reads 0x%02h without MAP", when, errors));
++      else if (!write && data != 0)
++        fail($sformatf("%s: answered SLVERR with 0x%08h, expected 0", when, data));
++      if (entry != 0)
++        fail($sformatf("%s: the entry reads 0x%08h after the clear", when, entry));
++      note($sformatf("%s: answered %0d", when, response));
++      expected_errors |= errors & (ERROR_MAP | ERROR_ABORT);
++      check_errors();
++      clear_errors();
++    endtask
++
 +    task automatic map_reset_sweep();
 +      bit [31:0] original = model.map_word(SWEEP_PAGE);
 +      int number = 0;
 +      note("page map accesses met by rst_n");
 +      if (model.any_dirty())
 +        clear();
++      waited_count = 0;
 +      for (int write = 1; write >= 0; write--)
 +        for (int fall = 0; fall < LAST_FALL; fall++) begin
 +          map_access_meets_main_reset(write, fall, number);
 +          number++;
 +        end
++      note($sformatf("%0d page map accesses waited for the main domain when rst_n took it", waited_count));
 +
 +      // the page map as the earlier cases left it
 +      map_write(SWEEP_PAGE, original, 1);
 +      check_map();
 +      check_idle();
++
++      // accesses waiting for the page map clear
++      waited_count = 0;
++      for (int write = 1; write >= 0; write--)
++        for (int fall = 20; fall <= 40; fall += 10)
++          map_access_in_clear(write, fall);
++      note($sformatf("%0d page map accesses waited for the page map clear when rst_n took the main domain",
++                     waited_count));
++      program_full_map();
++      check_idle();
++    endtask
++
++    // ---------------------------------------------------------------------------
++    // Save start at its bound
++    // ---------------------------------------------------------------------------
++
++    // first dirty rows with bit 1 set, in the first and in a later group of eight rows
++    localparam int FIRST_ROWS [8] = '{2, 3, 6, 7, 42, 43, 46, 47};
++
++    // The intake takes its last write at the edge that takes the command, so a save from held
++    // requests has one edge less than the bench's general bound.
++    localparam int HELD_SAVE_START_LIMIT = 25;
++
++    // One dirty register in each of four groups, the first in `row`: the four groups of that row,
++    // or one group in each of four rows from `row` on.
++    function automatic int single_index(input int row, input bit spread, input int k);
++      if (spread)
++        return (row + k) * 64 + 16 * ((row + k) % 4) + (5 * k + row) % BANKS;
++      return row * 64 + 16 * k + (3 * k + row) % BANKS;
++    endfunction
++
++    task automatic save_start_case(input int row, input bit spread, input int offset);
++      bit [39:0] base = 40'h00_0730_0000;
++      bit [15:0] address = full_address(single_index(row, spread, 0));
++      bit [31:0] data = 32'h2600_0000 | 32'(row << 8) | 32'(offset + 16);
++      longint take_edge = -1;
++      longint reference = -1;
++      string when;
++
++      // four single registers, the requests held
++      clear();
++      for (int k = 0; k < 4; k++)
++        push_random(full_address(single_index(row, spread, k)));
++      wait_intake();
++      if (!held)
++        save(base + 40'h1000);
++      set_base(base);
++
++      // the last intake write offered around the edge that takes the command
++      align_to_control();
++      fork
++        begin
++          begin_save(base);
++          reference = u_axi.write_taken_cycle + 1;
++        end
++        push_after(3 + offset, address, data);
++        watch_intake(END_LIMIT, take_edge);
++      join
++      end_save();
++      when = $sformatf("SAVE from held requests, first dirty row %0d, %s, intake write offered at %s, %s", row,
++                       spread ? "four rows" : "one row", offset_text(START_HELD, offset),
++                       taken_text(START_HELD, take_edge, reference));
++      if (record_length[$] != 1)
++        fail($sformatf("%s: %0d beats, expected 1", when, record_length[$]));
++      note($sformatf("%s: first write request after %0d cycles", when, save_start_latency));
++      if (save_start_latency > HELD_SAVE_START_LIMIT)
++        fail($sformatf("%s: first write request after %0d cycles, more than %0d", when, save_start_latency,
++                       HELD_SAVE_START_LIMIT));
++      wait_intake();
++    endtask
++
++    // The intake takes its last write at w+5, the edge before axi_bvalid rises for the CTRL write.
++    task automatic save_start_sweep();
++      note("SAVE start with four single groups and an intake write in flight");
++      foreach (FIRST_ROWS[i])
++        for (int spread = 0; spread < 2; spread++)
++          for (int offset = 4; offset <= 6; offset++)
++            save_start_case(FIRST_ROWS[i], spread, offset);
 +    endtask
 diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
 --- a/tb/gctx_tb_tests.svh
@@ -699,7 +901,7 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
      endtask
  
      // ---------------------------------------------------------------------------
-@@ -1305,6 +1314,11 @@
+@@ -1305,6 +1314,14 @@
        save(base + 40'hC_0000);
        wait_intake();
        save(base + 40'hD_0000);
@@ -708,6 +910,9 @@ diff -ruN a/tb/gctx_tb_tests.svh b/tb/gctx_tb_tests.svh
 +      restore_intake_sweep();
 +      save_intake_sweep();
 +      clear_intake_sweep();
++
++      // a save start at the bound
++      save_start_sweep();
      endtask
  
      // ---------------------------------------------------------------------------

@@ -153,3 +153,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fault_port_map_wait_2.2.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_port_map_busy_2.2.patch"
+fails = "bench"
+
+# a scan that starts from an empty row, one or two cycles later, which the sign-off mutant draw
+# of release 2.2 left alive until the bench judged the held save start at its bound
+[[fault]]
+patch = "tests/cases/fault_scan_first_row_2.2.patch"
+fails = "bench"
