@@ -10,7 +10,9 @@ review covered the restore, reset and page map rules of the interface
 specification (rows R1 to R4). Rows R5 to R8 were found while the
 specification, the protocol models and the testbench were written. Rows C1
 to C7 were found by reading the signed-off block as chip integration would
-take it.
+take it. Rows P1 to P6 were found by checking release 2.1 at its ports
+against the interface specification, at 16 and at 8 lanes, and are mended
+in release 2.2.
 
 Every run named below is in the testbench and passes. The beat-latency
 assertion is armed for each save until its first stalled write cycle, as
@@ -792,6 +794,84 @@ workload activity and the gate enable slacks at 833 ps (rows G1 to G3).
        ``access_q`` to ``ce_in`` has about +486 ps at 833 ps).
      - the clock report (insertion, skew, arrival spread per macro group)
        and the hold at FF in the release 2.1 run (run 33)
+
+   * - P1
+     - Full page map, one dirty register saved with the requests left held,
+       ``RESTORE_LENGTH`` equal to ``SAVE_LENGTH``, an intake write at every
+       cycle around the ``CTRL.RESTORE`` write. The sequencer takes the
+       command at edge w+5, and ``reg_in_ready``, a flop loaded from the
+       stall of the cycle before, takes one more write at w+6. The settle
+       step passed at that edge, so ``restore_mode`` keeps the write in the
+       intake head, and the restore waits for an idle intake for ever with
+       ``STATUS`` at 0x64. The same at the third edge after the last
+       acknowledge counts, and with ``DRAIN_SKIP`` at 0xFFF.
+     - high
+     - ``gctx_ctrl`` stalls the intake from the edge at which the sequencer
+       enters a save, restore or clear state (``stall_enter``), so the last
+       write is taken at that edge and is in the head while the settle step
+       looks. Every state change into a stalled state is covered: idle to
+       save, restore or clear, and drain to save or restore.
+     - the release 2.2 bench cases of ``test=commands`` and the fault case
+       ``fault_port_settle_2.2``
+   * - P2
+     - As P1 with ``CTRL.SAVE`` and one dirty register in bitmap row 40: an
+       intake write to bitmap row 0 taken at w+6 is missing from the record
+       and stays dirty, because the scanner has already taken its first row
+       from the row summary. Random workloads met it in 19 of 64 runs.
+     - high
+     - As P1.
+     - as P1
+   * - P3
+     - As P1 with ``CTRL.CLEAR``: the late write's bitmap bit is not written,
+       but the row summary flop is set after the clear has reset it, so
+       ``STATUS.DIRTY`` stays set over an empty bitmap and every page map
+       write is refused.
+     - medium
+     - As P1.
+     - as P1
+   * - P4
+     - ``ctl_rst_n`` low for 4 cycles across a read of ``BASE_LO``. The
+       readies fall at the control domain's reset entry, but the response
+       channels reset a ``clk_ctl`` cycle later, so ``axi_rvalid`` rises at
+       the entry edge and is still high when the master leaves reset. A
+       write response behaves alike.
+     - medium
+     - ``gctx_axi`` clears both response channels on the port reset, at the
+       edge at which the readies fall. A write begun at that edge still acts
+       on its register, with its response lost, as the specification gives.
+     - the release 2.2 bench cases of ``test=ctl_reset`` and the fault
+       cases ``fault_port_response_2.2`` and ``fault_port_read_response_2.2``
+   * - P5
+     - ``CTRL.SAVE`` from idle with ``rst_n`` falling two or three cycles
+       after the write. The sequencer takes the command in the cycle in
+       which the main port reset already leads the main reset, and the link
+       counts every request that meets the port reset as failed, so
+       ``ERROR`` reads ABORT and COMMAND together. A page map write whose
+       turn comes as the reset begins is made, but the reset clears the
+       access's answer, or the answer that the control domain has not
+       sampled yet, so the write is answered SLVERR with ``ERROR.MAP``
+       although the map holds it.
+     - medium
+     - The main domain keeps its answer through a reset of its own until
+       the request falls, carries a map access that has taken its turn to
+       its answer, the link judges a request with an answer by that answer,
+       and it ends a request as failed only once the main logic is in reset
+       with no answer and no map access in flight.
+     - the release 2.2 bench cases of ``test=main_reset`` and the fault
+       cases ``fault_port_report_2.2``, ``fault_port_finish_2.2``,
+       ``fault_port_answer_2.2``, ``fault_port_map_answer_2.2``,
+       ``fault_port_map_taken_2.2`` and ``fault_port_map_wait_2.2``
+   * - P6
+     - ``constraints/gctx_shift.sdc`` holds ``scan_en`` at 1, and a constant
+       port starts no path, so no mode times ``scan_en`` to the scan flops'
+       select pins or the clock gates' test enables. The 2.0 and 2.1 flows
+       keep it out of setup repair, and its tree missed the functional
+       budget by 86.6 ps, about half a nanosecond of delay.
+     - medium
+     - ``constraints/gctx_fast_shift.sdc`` leaves ``scan_en`` free in
+       ``shift`` and times it as an input with the port budget of that mode
+       (6 ns of the 10 ns period). No exception is added.
+     - the sign-off timing of ``shift`` in the release 2.2 runs
 
 Suspected and not shown: the scanner's worst path holds four ``FAx1`` and an
 ``OR4x1`` of the L flavour, so that threshold choice alone might not close

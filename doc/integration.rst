@@ -13,7 +13,8 @@ Garcinia-CTX interface specification. The figures below are those of run 11,
 the signed-off layout of release 1.0 on the 2:1 die, unless a row names
 another run. Runs 09 to 11 built the same layout, and their figures are
 equal. The sections on releases 1.1 to 1.3 give what those releases
-change, and the section on release 2.0 what the 1.2 GHz grade changes.
+change, the section on release 2.0 what the 1.2 GHz grade changes, and
+those on releases 2.1 and 2.2 what its revisions change.
 
 
 Release 1.1
@@ -335,6 +336,79 @@ port-register arrival and the power differ from release 2.0's.
 
 All release 2.1 figures come from run 33, its release run, and the views from
 ``make gated-handoff``, in ``build/handoff-2.1/``.
+
+
+Release 2.2, port faults mended
+-------------------------------
+
+Release 2.2 is release 2.1 with five faults at its ports mended and
+``scan_en`` timed in ``shift``. Releases 1.0 to 2.1 carry all five faults
+(design review rows P1 to P5), and none of them times ``scan_en`` in
+sign-off (row P6). Take release 2.2 where any of these matters to the chip:
+
+- a restore can hang, and a save can leave out an intake write, when the
+  command processor writes in the cycle in which the block takes the
+  command,
+- a clear can leave ``STATUS.DIRTY`` set over an empty bitmap, after which
+  every page map write is refused,
+- ``axi_bvalid`` or ``axi_rvalid`` can be high at the edge at which the
+  AXI4-Lite readies fall for ``ctl_rst_n``, and stay high until the port
+  leaves reset,
+- a command or a page map write that meets ``rst_n`` can be reported both as
+  taken and as refused, or answered SLVERR although the map was written.
+
+The slot is release 2.1's, so a floorplan of the chip takes it without a
+change. The layout inside is built anew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View or figure
+     - Release 2.2 against release 2.1
+   * - outline, pins, pin order, LEF
+     - unchanged: the pin blocks are held to release 1.3's by the recorded
+       digest
+   * - power grid and supply pins
+     - unchanged: every supply wire of the DEF equals release 1.3's
+   * - function at the ports
+     - release 2.1's, except where the mends change it: ``reg_in_ready``
+       falls at the edge at which the block takes a command that starts
+       without a drain, one edge earlier, and at the second edge after the
+       drain's last acknowledge counts, one edge earlier, no AXI4-Lite
+       response is shown in a control reset, and a request that meets
+       ``rst_n`` is answered once, while the main domain is in reset. The
+       interface specification gives each rule.
+   * - port budgets, clocks
+     - release 2.1's
+   * - port-register arrival
+     - mean 235.7 ps at SS (range 28.0 ps) and 146.7 ps at FF for the
+       intake, replay and memory registers together, against 246.0 ps and
+       147.2 ps. Balance the command processor and the memory client to
+       these figures.
+   * - ``gctx_slow.lib``, ``gctx_fast.lib``
+     - renewed, with the same pins and arcs. Time the top with the new
+       models.
+   * - power
+     - 93.3 mW at SS in the workload run at 833 ps, as release 2.1
+   * - static IR drop
+     - 1.50% on VDD at SS, with the macro powers scaled to 1.2 GHz
+   * - spare cells
+     - 84 clusters of the release 1.2 kinds, 1,176 cells, placed before the
+       clock tree. Their places differ from release 2.1's, so
+       ``gctx_spare_cells.csv`` of release 2.2 serves a metal-only change of
+       this release only.
+   * - ``gctx_shift.sdc``
+     - ``scan_en`` is no longer held at 1. It is timed as an input with the
+       40% port budget of ``shift``, to every scan flop's select pin and
+       every clock gate's test enable, and ``scan_en`` now enters through a
+       port buffer. The block takes up to 6 ns of the 10 ns shift period,
+       so ``scan_en`` must arrive within 4 ns of the shift clock edge.
+   * - ``gctx_func.sdc``
+     - unchanged from release 2.1
+
+All release 2.2 figures come from run 36, its release run, and the views from
+``make fixed-handoff``, in ``build/handoff-2.2/``.
 
 
 Outline and placement

@@ -189,15 +189,20 @@ The intake accepts one write a cycle. Writes are applied to the shadow in
 the order accepted, so the last of several writes to one register wins.
 `reg_in_ready` is low:
 
-- from the end of a drain until the save that follows it ends,
-- during a restore, a clear and the initialization after a main-domain
-  reset,
-- while the main domain is in reset,
+- from the end of a drain until the save or restore that follows it ends,
+- during a save or restore that starts without a drain, and during a clear,
+- while the main domain is in reset and during the initialization after it,
 - for one cycle for each page map access from the control registers.
 
 The intake keeps accepting writes during a drain, because the command
-processor may have to send writes that let the stages drain. Every write
-accepted before the end of the drain is in the saved record.
+processor may have to send writes that let the stages drain. `reg_in_ready`
+is a flop, so the last write is taken at the second rising edge after the
+drain's last acknowledge counts (see `Drain sequence`_). For a command that
+starts without a drain, the last write is taken at the rising edge at which
+the block takes the command, which is the edge before the one at which
+`axi_bvalid` rises for its `CTRL` write. These writes count as accepted
+before the command: they are in the save's record, and a restore or a clear
+removes their dirty bits.
 
 Save
 ----
@@ -229,21 +234,24 @@ order. The header is:
    * - 15:0
      - Dirty mask, bit j for bank j. Never zero, so a header is never zero.
 
-Words are packed eight to a beat, word j of a beat in `mem_wr_data[32j+31:32j]`,
-and the last beat is padded with zero words. Beat k is written to byte
-address `BASE + 32*k`. A full context (4,096 registers, 256 groups of 17
-words) is 544 beats. An empty context writes no beat. The save ends when
-its last beat is accepted, and `SAVE_LENGTH` then gives its length in
-beats. A parity error found during the save also sets `ERROR.PARITY`. A save
-leaves the shadow and the dirty bitmap unchanged, and the drain requests
-stay high after it.
+Words are packed eight to a beat, word j of a beat in
+`mem_wr_data[32j+31:32j]`, and the last beat is padded with zero words. Beat
+k is written to byte address `BASE + 32*k` modulo 2^40. A full context
+(4,096 registers, 256 groups of 17 words) is 544 beats. An empty context
+writes no beat. The save ends when its last beat is accepted, and
+`SAVE_LENGTH` then gives its length in beats. A parity error found during
+the save also sets `ERROR.PARITY`. A save leaves the shadow and the dirty
+bitmap unchanged, and the drain requests stay high after it.
 
 A save starts at the rising edge at which the acknowledge of the last stage
 that the command does not skip counts (`drain_ack[11]` when no stage is
 skipped, see `Drain sequence`_) or, when the requests are already held or
 the command skips every stage, at the rising edge that takes the last of
-the address and data transfers of the `CTRL` write. If a save that writes at least one beat starts at rising edge n,
-`mem_wr_valid` is high from rising edge n+26 at the latest. The bound
+the address and data transfers of the `CTRL` write. If a save that writes
+at least one beat starts at rising edge n, `mem_wr_valid` is high from
+rising edge n+26 at the latest, and from n+25 in release 2.2, whose intake
+takes its last write one edge earlier. With fewer than 16 lanes each bound
+is one edge later. The bound
 includes intake writes that are still on their way to the shadow and a
 first beat that takes words from four groups. It does not apply while a
 page map access is in progress on the AXI4-Lite port, because such an
@@ -263,9 +271,10 @@ Restore
 You start a restore by writing `CTRL.RESTORE` while the block is idle, after
 setting `BASE` and `RESTORE_LENGTH` to the record's address and saved
 length. The block drains the stages unless the requests are already held,
-clears the dirty bitmap, then reads `RESTORE_LENGTH` beats from `BASE + 32*k`
-for k = 0 to `RESTORE_LENGTH - 1`, in order. Read requests are issued only
-as buffer space allows, so `mem_rsp_ready` stays high while a restore runs.
+clears the dirty bitmap, then reads `RESTORE_LENGTH` beats from `BASE +
+32*k` modulo 2^40 for k = 0 to `RESTORE_LENGTH - 1`, in order. Read requests
+are issued only as buffer space allows, so `mem_rsp_ready` stays high while
+a restore runs.
 
 The record is parsed in order. For each register of each group, the block
 writes the value into the shadow through the intake path, at the index that
@@ -279,10 +288,18 @@ registers received are written and replayed, and `ERROR.RECORD` is set.
 
 Replay runs at one register a cycle while `replay_ready` is high: a full
 record of 4,096 registers takes at most 4,160 cycles from the first replay
-transfer to the last. When the last replay transfer has been accepted, the
-drain requests fall together and the block returns to idle. A restore with
-`RESTORE_LENGTH` of 0 leaves the dirty bitmap as it is, ends as soon as its
-drain has ended, and releases the requests at once. `INJECT.PARITY`
+transfer to the last. The drain requests fall together 3 cycles after the
+last replay transfer is accepted, and the intake opens a cycle later. The
+block returns to idle once every requested beat has also returned, so a
+`RESTORE_LENGTH` longer than the record keeps it busy, with the intake
+stalled, while the beats past the end are read and discarded. The intake
+then opens 5 cycles after the last of them returns. A record whose first
+word is zero holds no register, and its requests fall 7 cycles after its
+first beat returns. A restore with `RESTORE_LENGTH` of 0 leaves the dirty
+bitmap as it is and ends with its drain. Its requests fall 5 cycles after
+the drain's last acknowledge counts, or 2 cycles after `axi_bvalid` rises
+for the `CTRL` write when they were already held, and 4 cycles later when
+intake writes are taken at the end of the drain. `INJECT.PARITY`
 applies to restored writes as to any other shadowed write, and restored
 writes that the page map does not shadow are counted in `UNSHADOWED`.
 
@@ -291,8 +308,10 @@ Software must program the same page map for a restore as for the save.
 Clear
 -----
 
-`CTRL.CLEAR` clears the dirty bitmap in 64 cycles, with the intake stalled.
-It does not change the shadow data or the drain requests.
+`CTRL.CLEAR` clears the dirty bitmap with 64 row writes. The intake is
+stalled for 68 cycles, or up to 72 when intake writes are still on their way
+to the shadow, from the rising edge at which the block takes the command.
+The clear does not change the shadow data or the drain requests.
 
 Drain sequence
 --------------
@@ -390,11 +409,14 @@ Control registers
 
 The registers are on the AXI4-Lite port at 32-bit aligned byte addresses.
 The block serves one write and one read at a time, and the two may overlap.
-Byte strobes are honoured on read-write registers. Address bits 1:0 are
-ignored. An access to an unlisted address is answered with SLVERR, and a
-read of it returns 0. A
-read of a register in the same cycle as a write to it returns the old
-value.
+Byte strobes are honoured on read-write registers. A `CTRL` write carries a
+command, and an `ERROR` write clears bits, only with byte 0 strobed, a
+`MAP[p]` write needs all four strobes, and any write to `UNSHADOWED` clears
+it, whatever its strobes. Address bits 1:0 are ignored. An access to an
+unlisted address is answered with SLVERR, and a read of it returns 0. A read
+of a register in the same cycle as a write to it returns the old value,
+except for the page map, where a read and a write of `MAP[p]` pending
+together return the new value (see `Page map access`_).
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +435,10 @@ value.
      - R
      - [2:0] state (0 IDLE, 1 INIT, 2 DRAIN, 3 SAVE, 4 RESTORE, 5 CLEAR,
        6 RESET), bit 4 HELD, bit 5 BUSY (state is not IDLE), bit 6 DIRTY
-       (some register is dirty).
+       (some register is dirty). Reads 0x26 (RESET, BUSY) while `rst_n`
+       holds the main domain in reset, or 0x66 at the first `clk_ctl` edge
+       of the reset when a register was dirty, and 0x21 (INIT, BUSY)
+       during the initialization that follows.
    * - 0x008
      - ERROR
      - R/W1C
@@ -455,16 +480,16 @@ value.
      - Page map entry p (p = 0 to 63): bit 31 valid, [23:16] base,
        [10:0] bound. Other bits read 0.
 
-Fields not listed read 0 and ignore writes. A write to a read-only
-register is answered OKAY and has no effect. `CTRL`, `ERROR`, `BASE_LO`,
-`BASE_HI`, `RESTORE_LENGTH`, `INJECT` and `DRAIN_SKIP` are control
-registers, reset to 0 by `ctl_rst_n`, except `DRAIN_SKIP` in release 1.3,
-which only a reset of both domains together clears. `STATUS`, `SAVE_LENGTH`
-and `UNSHADOWED` show main-domain state and are reset to 0 by `rst_n`. The page
-map is not a register file with a reset: it is cleared (every entry
-invalid) by the initialization that follows a reset in which both resets
-were asserted together, and a reset of either domain alone leaves it as it
-is.
+Fields not listed read 0 and ignore writes. A write to a read-only register
+is answered OKAY and has no effect. `CTRL`, `ERROR`, `BASE_LO`, `BASE_HI`,
+`RESTORE_LENGTH`, `INJECT` and `DRAIN_SKIP` are control registers, reset to
+0 by `ctl_rst_n`, except `DRAIN_SKIP` in release 1.3, which only a reset of
+both domains together clears. `STATUS`, `SAVE_LENGTH` and `UNSHADOWED` show
+main-domain state. `rst_n` resets `SAVE_LENGTH` and `UNSHADOWED` to 0, and
+`STATUS` reads as its row gives. The page map is not a register file with a
+reset: it is cleared (every entry invalid) by the initialization that
+follows a reset in which both resets were asserted together, and a reset of
+either domain alone leaves it as it is.
 
 A command written to `CTRL` is taken by the main domain before the write
 response is given, so a `STATUS` read issued after the response sees it.
@@ -482,6 +507,11 @@ set, the write is answered OKAY, and it has no other effect, when:
 - any command is written while the main domain is in reset or
   initialization.
 
+A command that meets the start of a main-domain reset is reported once at
+most. One that the main domain took before the reset is not refused, and
+sets `ERROR.ABORT` when it left the block busy. One that it did not take
+sets `ERROR.COMMAND`.
+
 RELEASE is taken while idle (it drops held requests) and during a drain
 (it ends the command and drops the requests).
 
@@ -492,7 +522,11 @@ The page map can be read at any time while the main domain is out of
 reset, including during a save, which reads no page map. While `rst_n` holds
 the main domain in reset, a page map read is answered with SLVERR and
 returns 0, and a page map write is answered with SLVERR and sets
-`ERROR.MAP`. A write to `MAP[p]` is taken only while the block is idle, no
+`ERROR.MAP`. An AXI4-Lite request that waits for the main domain when `rst_n` takes
+it is answered while the main domain is in reset, before `STATUS` leaves
+RESET. A page map access that had not begun then is answered SLVERR as
+above. One that had begun is finished, so a write answered OKAY is in the
+map and one answered SLVERR is not. A write to `MAP[p]` is taken only while the block is idle, no
 register is dirty and no intake write is still on its way to the shadow.
 Otherwise, or when not all four byte strobes are set, the write is ignored,
 answered with SLVERR, and sets `ERROR.MAP`. To remap a page that holds dirty
@@ -520,18 +554,20 @@ Resets
 ------
 
 Each reset is asserted asynchronously at its pin, synchronized to `clk`
-inside the block and applied synchronously. Hold each reset low for at
-least 4 cycles of `clk`. The main domain is in reset (its readies low) from
-the sixth rising edge of `clk` after `rst_n` falls at the latest. The
-control domain is in reset from the second rising edge of `clk_ctl` after
+inside the block and applied synchronously. Hold each reset low for at least
+4 cycles of `clk`. The main domain is in reset (its readies low) from the
+sixth rising edge of `clk` after `rst_n` falls at the latest. The control
+domain is in reset from the second rising edge of `clk_ctl` after
 `ctl_rst_n` falls, which is the third or the fourth rising edge of `clk`.
-From that edge on the AXI4-Lite readies are low, and before it they behave
-as outside reset. A transfer can still take place at that edge, because the
-readies fall after it, and a transaction whose address, data or read request
-is transferred at that edge is lost. The readies of a port leave their reset one
-cycle of the port's clock after the logic behind them, and take it one
-cycle before, so that no port accepts a transfer while the logic behind it
-is in reset. For the AXI4-Lite port that cycle is a `clk_ctl` cycle.
+From that edge on the AXI4-Lite readies, `axi_bvalid` and `axi_rvalid` are
+low, and before it they behave as outside reset. A response that is waiting
+at that edge is dropped. A transfer can still take place at that edge,
+because the readies fall after it, and a transaction whose address, data or
+read request is transferred at that edge is lost. The readies of a port
+leave their reset one cycle of the port's clock after the logic behind them,
+and take it one cycle before, so that no port accepts a transfer while the
+logic behind it is in reset. For the AXI4-Lite port that cycle is a
+`clk_ctl` cycle.
 
 The synchronized copy of a reset is asserted from the second rising edge
 of `clk` after its pin falls up to the second rising edge of `clk` after
@@ -584,10 +620,14 @@ Requests that meet
    * - Requests
      - Outcome
    * - Intake write and save
-     - Writes accepted before the end of the drain are in the record.
-       Later writes wait until the save ends.
+     - Writes accepted up to the second edge after the drain's last
+       acknowledge counts, or up to the edge that takes the command, are in
+       the record. Later writes wait until the save ends.
    * - Intake write and restore or clear
-     - The intake is stalled for the whole command.
+     - During a restore's drain the intake stays open, and the writes
+       accepted then reach the shadow before the restore clears the bitmap.
+       The intake is stalled from the end of that drain to the end of the
+       restore, and for the whole of a clear.
    * - Two intake writes to one register
      - Applied in order. The last value is shadowed and saved.
    * - Page map write and intake lookup

@@ -297,6 +297,27 @@ allows at most three pending beats. At 8 lanes the select inputs fall from
 8,192 to 2,048 and the output register from 544 to 288 flops, a planned saving
 of about 4,000 cells.
 
+The save start bound of the interface specification counts the edges from
+the start of a save to its first write request. With the requests held,
+that is 7 edges to the settle step, 5 for the last intake writes to land,
+11 from the first issue to the write request and one for each further
+issue that the first beat needs. At 16 lanes every group is one issue and
+brings a header and at least one register, so four groups fill the first
+eight words and the bound is 7 + 5 + 11 + 3 = 26 (after a drain 4 edges
+stand in place of the 7, so the held case binds). In release 2.2 the
+intake takes its last write at the edge that takes the command, one edge
+earlier, so 4 edges stand for the settle and the bound is 25. At fewer lanes a group with dirty
+registers in both halves is two issues, of which only the first carries the
+header. Each issue brings at least one word, and a first one at least two,
+so the fewest words per issue come from such groups: two of them give six
+words in four issues, and the first issue of a third group completes the
+beat in the fifth. A change of row costs no issue cycle, because the next
+row is read in the cycle of the last issue of a row. The bound is therefore
+one edge later at 8 to 15 lanes, 27 up to release 2.1 and 26 in release
+2.2. On the release 2.2 RTL the largest figure seen at 16 lanes is 25, in
+the bench's sweep of held saves, and at 8 lanes 26, in the bench and in a
+sweep of first beats built from groups with both halves dirty (run 34).
+
 The first synthesis of the full RTL (run 01) gave 24,370 cells at 8 lanes,
 25,951 at 12 and 27,440 at 16. The early estimate of 49,000 cells had allowed
 far more gates for the owner table, the bank slices and the staging
@@ -651,10 +672,16 @@ to make it 2:1, and the core, the macro places and the pin order are
 unchanged.
 
 One change has been made to the frozen RTL. The intake's skid register could
-no longer load, because the intake's ready is already low in every cycle in
-which its head is held, and the coverage report of run 08 listed its lines as
+no longer load, and the coverage report of run 08 listed its lines as
 unreached. It was removed with that report as the reason, and an RTL
-assertion now checks that a taken write finds the head empty or leaving.
+assertion checks that a taken write finds the head empty or leaving. The
+removal rests on the intake's ready being low in every cycle in which the
+head is held. Up to release 2.1 that fails in one cycle: the ready is a flop
+loaded from the stall of the cycle before, so it is still high in the first
+cycle of a save, restore or clear, and the write that it takes there stays
+in the head once the restore path owns it (review row P1). Release 2.2
+stalls the intake from the edge at which the sequencer enters such a state,
+which makes the rule hold.
 
 
 Release 1.1 change
@@ -1088,9 +1115,10 @@ unset, so that their rebuilt layouts stay equal to the released ones:
    * - ``scan_en`` out of setup repair (``FLOW_SCAN_ENABLE_HOLD_ONLY``)
      - The back end frees ``scan_en`` so that the chains get hold repair. In
        the functional mode its budget of half a period, 416.5 ps, cannot
-       reach 9,000 scan flops and 100 clock gates, so repair chased paths
-       that sign-off never times: it holds ``scan_en`` at 0 in ``func`` and
-       times it at 10 ns in ``shift``.
+       reach 9,000 scan flops and 100 clock gates, and sign-off holds it at
+       0 in ``func``. Releases 2.0 and 2.1 also hold it at 1 in ``shift``,
+       so no mode times it. Release 2.2 times it in ``shift`` (see `Release
+       2.2: port faults mended`_).
    * - spares before the tree
      - The spare clusters of release 1.2, with the same plan script and
        content, are placed on the legalized placement before the tree, and
@@ -1355,3 +1383,161 @@ by about 30 ps and broke the skew limit (run 30).
 
 Only release 2.1 sets the variable. Releases 1.x and 2.0 leave it unset, so
 their rebuilt layouts stay equal to the released ones.
+
+
+Release 2.2: port faults mended
+-------------------------------
+
+Release 2.2 is release 2.1 with five faults at its ports mended and
+``scan_en`` timed in the ``shift`` mode. The faults were found by checking
+release 2.1 at its ports against the interface specification, at 16 and at
+8 lanes, and each is a row of the design review (P1 to P6). They are in the
+frozen RTL, so releases 1.0 to 2.1 carry them all. Everything else is
+release 2.1's: the clock gates, the 833 ps clock, the slot, the flow
+settings and the locked limits ``signoff/gctx-gated.limits.toml``. The
+layout is built anew from synthesis with release 2.1's floorplan and flow.
+
+Mends
+~~~~~
+
+The RTL change is ``eco/rtl-2.2.patch`` on top of the release 2.1 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Unit
+     - Cause
+     - Mend
+   * - ``gctx_ctrl``
+     - ``reg_in_ready`` is a flop loaded from the stall of the cycle
+       before, so it takes one more write at the edge after the sequencer
+       enters a save, restore or clear state. The settle step can pass at
+       that edge and miss the write (rows P1 to P3).
+     - ``intake_stall`` is also 1 in the cycle in which the sequencer takes
+       a command into one of those states (``stall_enter``): from idle into
+       a clear, into a save or restore with the requests held or every
+       stage skipped, and from the drain into the save or restore. The
+       ready then falls at the edge at which the state changes, and the
+       last write is in the intake head while the settle step looks.
+   * - ``gctx_ctrl``
+     - A main reset clears the answer to a request, which the control
+       domain may not have sampled yet (row P5).
+     - The answer (``request_done_q``, ``request_error_q``) is kept through
+       a reset of the main domain alone until the control domain drops the
+       request, and is cleared by a reset of both domains. A page map
+       answer is taken during a main reset too.
+   * - ``gctx_intake``
+     - A main reset clears the registers that carry a control access from
+       its turn to its answer, so a map write made as the reset begins is
+       answered as failed (row P5).
+     - Those registers (``control_read_q``, ``control_write_q``,
+       ``control_refused_q``, ``map_done_q``, ``map_refused_q``) are cleared
+       by a reset of both domains only, and ``map_busy`` tells the control
+       domain that an access is on its way to its answer.
+   * - ``gctx_axi``
+     - The link ends a request as failed as soon as the main port reset
+       rises, a cycle before the main logic stops taking commands, and it
+       counts every request that meets that reset as failed (row P5).
+     - A request ends as failed only when the main logic is in reset
+       (``main_reset``), has not answered and has no map access in flight,
+       and a request that has an answer is judged by it.
+   * - ``gctx_axi``
+     - The response channels reset a ``clk_ctl`` cycle after the readies
+       fall (row P4).
+     - Both channels reset on the port reset (``ctl_port_reset``), at the
+       edge at which the readies fall. A write begun at that edge still
+       acts on its register, with its response lost.
+
+The intake's comment on its head and the plan's paragraph on the removed skid
+register now rest on a rule that holds: a cycle with the ready high follows an
+edge at which the sequencer neither was nor entered a stalled state.
+
+A request reaches the main domain as a level that the control domain raises
+at a ``clk_ctl`` edge and holds until the answer. The main port reset leads
+the main reset by one cycle, in which the main logic can still take a
+request. The sequencer answers a command at the next ``clk`` edge, so the
+next ``clk_ctl`` edge samples the answer together with the port reset, and,
+for a command that left idle, ``main_running`` with it (``ERROR.ABORT``).
+The link then judges the request by that answer alone. A page map access
+takes its turn a cycle after the request and is answered three cycles
+later, so the reset can begin while it is in flight, after its map write.
+The access is then carried to its answer, which is kept until the request
+falls and decides the response. A request that the main logic has neither
+answered nor begun when its reset is seen ends as failed
+(``ERROR.COMMAND``, or ``ERROR.MAP`` for a map write). A command taken
+after the reset, in the initialization, is refused. So each request is
+reported once, and a map write answered OKAY is in the map.
+
+``scan_en`` in shift
+~~~~~~~~~~~~~~~~~~~~
+
+``constraints/gctx_fast_shift.sdc`` is ``constraints/gctx_shift.sdc``
+without the case analysis on ``scan_en``. ``scan_en`` is then an input of the
+``shift`` mode like the others, with the mode's port budget: an input delay of
+at most 40% of the 10 ns period, which leaves 6 ns less the 28 ps
+uncertainty from the port to each scan flop's select pin and each clock
+gate's test enable, and a minimum input delay of 0 for hold. The functional
+paths of the scan flops are timed in ``shift`` too, at 10 ns. The ``func``
+mode still holds ``scan_en`` at 0, and the flow, which times ``func`` alone,
+keeps it out of setup repair as in releases 2.0 and 2.1. No exception is
+added. The releases before 2.2 keep ``constraints/gctx_shift.sdc``.
+
+Flow settings
+~~~~~~~~~~~~~
+
+Two settings are added to release 2.1's, each by a variable that the earlier
+releases leave unset, so that their rebuilt layouts stay equal to the
+released ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Setting
+     - Reason
+   * - tap sized with its buffer (``FLOW_MACRO_TAP_SIZES``)
+     - The tree step feeds each gated macro group through a tap at a chosen
+       level of the tree. On the 2.2 netlist one level landed bank pair 4
+       31 ps early and the next too late, and with the tap fixed at
+       ``BUFx12f`` the routed skew at SS was 90.6 ps against 80. The step
+       now tries taps from ``BUFx12f`` down to ``BUFx2`` with each feed and
+       buffer, and a weaker tap on the long wire fills such a gap.
+   * - a buffer on ``scan_en`` at its port (``FLOW_SCAN_ENABLE_BUFFER``)
+     - ``shift`` now times ``scan_en`` as a switching input, and sign-off
+       wants a buffer between such a port and its logic. ``buffer_ports``
+       passes over ``scan_en``, because the functional SDC holds it at 0.
+
+Testbench
+~~~~~~~~~
+
+``eco/tb-2.2.patch`` adds ``tb/gctx_tb_ports.svh`` to the release 2.1 bench.
+Its cases join three runs, because the bench has twelve:
+
+- ``test=commands``: an intake write offered at each of twelve cycles
+  around the start of a restore, a save and a clear, from held requests,
+  from a drain and with every stage skipped, and a stream of writes into
+  each restore, with the block required to end, the write to be in the
+  record or dirty after a restore or clear, and ``STATUS.DIRTY`` to agree
+  with the next save,
+- ``test=ctl_reset``: ``ctl_rst_n`` at twelve places across a read and a
+  write of ``BASE_LO``, with the response taken at once or left waiting,
+  and ``axi_bvalid`` and ``axi_rvalid`` required low from the reset entry,
+- ``test=commands``, also: 48 saves from held requests whose first beat
+  takes four single-register groups, the first in a row with bit 1 set,
+  with an intake write around the command, each required to meet the held
+  bound of 25 cycles,
+- ``test=main_reset``: ``rst_n`` at eighteen places across a ``CTRL.SAVE``,
+  with at most one of ABORT and COMMAND, at twenty-four places across a
+  page map write and a page map read, with the response and the map
+  required to agree, and across six page map accesses that wait for the
+  page map clear after a reset of both domains, each required to be
+  answered SLVERR before the main domain leaves reset.
+
+Each sweep of intake writes and resets fails on the release 2.1 RTL. The
+sign-off configuration ``signoff/gctx-fixed.toml`` plants nine faults that
+each take back one part of a mend, release 2.1's nine faults rewritten for
+the 2.2 sources, and two twins of mutants that the first sign-off mutant
+draw of release 2.2 left alive (a scan started from an empty row, one or
+two cycles later, and a map access counted as in flight almost always). The
+bench must fail on each of the twenty.
