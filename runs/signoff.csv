@@ -31,6 +31,22 @@ gctx-fast,setup_slack_ns,0.062343
 gctx-fast,synth_cells,26882
 gctx-fast,timed_endpoints,40662
 gctx-fast,wire_length_um,373616
+gctx-fixed,bench_full_restore_cycles,4096
+gctx-fixed,bench_full_save_cycles,544
+gctx-fixed,bench_save_start_cycles,15
+gctx-fixed,cell_area_um2,5897.2
+gctx-fixed,core_area_um2,27970.9
+gctx-fixed,die_area_um2,30051.7
+gctx-fixed,excepted_endpoints,8
+gctx-fixed,exceptions,5
+gctx-fixed,hold_slack_ns,0.012235
+gctx-fixed,max_delays_ns,10.833
+gctx-fixed,period_ns,0.833
+gctx-fixed,power_mw,93.3123
+gctx-fixed,setup_slack_ns,0.038093
+gctx-fixed,synth_cells,27017
+gctx-fixed,timed_endpoints,50169
+gctx-fixed,wire_length_um,368361
 gctx-gated,bench_full_restore_cycles,4096
 gctx-gated,bench_full_save_cycles,544
 gctx-gated,bench_save_start_cycles,15
