@@ -340,9 +340,14 @@ def worst(run, mode, check, corner, side, problems):
             return None
     ranked = sorted(distinct.values(), key=lambda path: (slacks[path.end_pin], path.end_pin))[:COUNT]
     expected = sorted(slacks, key=lambda pin: (slacks[pin], pin))[:COUNT]
-    missing = [pin for pin in expected if pin not in distinct]
-    if missing:
-        worse = ", ".join(f"{pin} at {slacks[pin]:.1f} ps" for pin in missing)
+
+    # An endpoint that ties with the last of the worst few may stand in the report in its place.
+    cut = slacks[expected[-1]]
+    missing = [pin for pin in expected if pin not in distinct and slacks[pin] < cut]
+    listed = [pin for pin in distinct if slacks[pin] <= cut]
+    if missing or len(listed) < len(expected):
+        left_out = missing or [pin for pin in expected if pin not in distinct]
+        worse = ", ".join(f"{pin} at {slacks[pin]:.1f} ps" for pin in left_out)
         problems.append(f"{name}: the sta.tsv beside it has {worse} among the {COUNT} worst, "
                         f"which the report does not list")
         return None
