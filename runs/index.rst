@@ -349,3 +349,43 @@ the routing reserve. Area is standard-cell area.
      - 0 in 161 windows
      - 5,837
      - `release 2.1 <31-release-2.1.rst>`_
+   * - 34
+     - e8940fb to 2a460a5
+     - three trial layouts of release 2.2 from synthesis, each judged by the whole sign-off run; the third passed every check but record
+     - +38.1
+     - 0
+     - +12.2
+     - not kept
+     - 0
+     - 5,897
+     - `release 2.2 <34-release-2.2.rst>`_
+   * - 35
+     - b629bcd
+     - ``make fixed-record`` on the third trial layout, SIGNOFF PASS gctx-fixed, figures written to ``runs/signoff.csv``
+     - +38.1
+     - 0
+     - +12.2
+     - not kept
+     - 0
+     - 5,897
+     - `release 2.2 <34-release-2.2.rst>`_
+   * - 36
+     - f3af3a0
+     - ``make fixed-release`` from a clean checkout; SIGNOFF PASS gctx-fixed, but the worst-paths script failed on a tie at the fifth hold slack
+     - +38.1
+     - 0
+     - +12.2
+     - not kept
+     - 0
+     - 5,897
+     - `release 2.2 <34-release-2.2.rst>`_
+   * - 37
+     - c5974e0
+     - ``make fixed-release`` from a clean checkout, SIGNOFF PASS gctx-fixed under the release bars; DRC with four more seeds; every check passed
+     - +38.1
+     - 0
+     - +12.2
+     - not kept
+     - 0 in 160 windows
+     - 5,897
+     - `release 2.2 <34-release-2.2.rst>`_
