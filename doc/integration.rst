@@ -407,7 +407,7 @@ change. The layout inside is built anew.
    * - ``gctx_func.sdc``
      - unchanged from release 2.1
 
-All release 2.2 figures come from run 36, its release run, and the views from
+All release 2.2 figures come from run 37, its release run, and the views from
 ``make fixed-handoff``, in ``build/handoff-2.2/``.
 
 
