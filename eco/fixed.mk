@@ -40,7 +40,7 @@ endif
 
 ifneq ($(FLOW_BUILD),$(FIXED_BUILD))
 
-.PHONY: fixed-sources fixed-bench fixed-bench-verilator fixed-signoff-function fixed-synth fixed-place \
+.PHONY: fixed-sources fixed-bench fixed-bench-verilator fixed-probe-restore fixed-signoff-function fixed-synth fixed-place \
     fixed-spares fixed-final
 
 # the release 2.1 sources with the RTL and bench patches of release 2.2
@@ -71,6 +71,11 @@ fixed-bench-verilator: $(FIXED_SOURCES)/applied
 	$(MAKE) --no-print-directory bench-verilator TB_BUILD=$(FIXED_BUILD)/tb RTL_FILES="$(FIXED_RTL)" \
 	    BENCH_FILES="$(FIXED_BENCH)" TB_RUNS=$(FIXED_SOURCES)/tb/runs.txt TB_PERIOD_NS=0.833 \
 	    TB_INCLUDE_DIR=$(FIXED_SOURCES)/tb
+
+# restore end probe on the release 2.2 RTL
+fixed-probe-restore: $(FIXED_SOURCES)/applied
+	$(MAKE) --no-print-directory probe-restore TB_BUILD=$(FIXED_BUILD)/tb RTL_FILES="$(FIXED_RTL)" \
+	    BENCH_FILES="$(FIXED_BENCH)" TB_INCLUDE_DIR=$(FIXED_SOURCES)/tb
 
 # function checks of release 2.2: its RTL and bench at 833 ps
 fixed-signoff-function: fixed-sources
