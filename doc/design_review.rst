@@ -12,9 +12,11 @@ specification, the protocol models and the testbench were written. Rows C1
 to C7 were found by reading the signed-off block as chip integration would
 take it. Rows P1 to P6 were found by checking release 2.1 at its ports
 against the interface specification, at 16 and at 8 lanes, and are mended
-in release 2.2.
+in release 2.2. Row P7 was found by the restore end probe on release 2.2 and
+is not mended.
 
-Every run named below is in the testbench and passes. The beat-latency
+Every run named below is in the testbench and passes, except the probe of
+row P7, which is not part of the testbench. The beat-latency
 assertion is armed for each save until its first stalled write cycle, as
 the plan explains.
 
@@ -872,6 +874,28 @@ workload activity and the gate enable slacks at 833 ps (rows G1 to G3).
        ``shift`` and times it as an input with the port budget of that mode
        (6 ns of the 10 ns period). No exception is added.
      - the sign-off timing of ``shift`` in the release 2.2 runs
+   * - P7
+     - A restore with a ``MAP`` read on the AXI4-Lite port near its end.
+       The page map turn comes in the cycle after the expander forms the
+       last register, which holds that register for the cycle, while the
+       replay port is empty. At the next edge the record has ended, every
+       beat is in, the replay port and the intake path are empty, so the
+       sequencer returns to idle and releases the requests before the
+       register has moved on. The requests fall 2 cycles after it appears
+       on the replay port, up to 7 cycles before its transfer with
+       ``replay_ready`` low, and ``reg_in_ready`` rises a cycle after it
+       appears. The shadow write of the register still completes. Releases
+       1.0 to 2.2 carry it.
+     - medium
+     - None in the released designs, since the mend is an RTL change of the
+       sequencer (its return to idle must also wait for the expander's
+       register), which needs a release of its own. The interface
+       specification gives the early end and tells software not to access
+       the page map while a restore runs.
+     - ``make fixed-probe-restore`` and ``make probe-restore`` (run 38): 7
+       of 12,000 restores, 2,007 of them with a page map turn near the end,
+       at 16 lanes on releases 1.0 and 2.2 alike, and none of 12,000 at 8
+       lanes. No testbench case.
 
 Suspected and not shown: the scanner's worst path holds four ``FAx1`` and an
 ``OR4x1`` of the L flavour, so that threshold choice alone might not close

@@ -289,13 +289,34 @@ registers received are written and replayed, and `ERROR.RECORD` is set.
 Replay runs at one register a cycle while `replay_ready` is high: a full
 record of 4,096 registers takes at most 4,160 cycles from the first replay
 transfer to the last. The drain requests fall together 3 cycles after the
-last replay transfer is accepted, and the intake opens a cycle later. The
-block returns to idle once every requested beat has also returned, so a
-`RESTORE_LENGTH` longer than the record keeps it busy, with the intake
-stalled, while the beats past the end are read and discarded. The intake
-then opens 5 cycles after the last of them returns. A record whose first
-word is zero holds no register, and its requests fall 7 cycles after its
-first beat returns. A restore with `RESTORE_LENGTH` of 0 leaves the dirty
+last replay transfer is accepted, or 7 cycles after the beat that holds the
+record's closing zero word returns, if that is later. A record whose first
+word is zero holds no register, so its requests fall 7 cycles after its
+first beat returns.
+
+The intake opens a cycle after the block returns to idle, which it does once
+the restored writes have reached the shadow and every requested beat has
+returned and left the staging buffer. That is at least 2 cycles after the
+last replay transfer is accepted and 5 after the last beat returns, and at
+most 4 after the last replay transfer or 6 after the last return, whichever
+is later, plus a cycle for each beat past the end of the record that waits in
+the staging buffer when the end is parsed, since such beats are read out and
+discarded at one a cycle. With `RESTORE_LENGTH` equal to the record's length
+the intake thus opens 2 to 4 cycles after the last replay transfer, from a
+cycle before the requests fall to a cycle after them. A longer
+`RESTORE_LENGTH` keeps it stalled until the last of its beats has returned.
+For a record whose first word is zero, read with a `RESTORE_LENGTH` of 1,
+the intake opens 6 cycles after that beat returns. A page map access holds
+the replay for the cycle of its turn, and delays the opening by a cycle when
+its turn falls in that cycle.
+
+In releases 1.0 to 2.2 a page map access whose turn holds the record's last
+register while the replay port is empty ends the restore early (design
+review row P7): the requests fall 2 cycles after that register appears on
+the replay port, whether or not it has been taken, and the intake opens a
+cycle after it appears. Do not access the page map while a restore runs.
+
+A restore with `RESTORE_LENGTH` of 0 leaves the dirty
 bitmap as it is and ends with its drain. Its requests fall 5 cycles after
 the drain's last acknowledge counts, or 2 cycles after `axi_bvalid` rises
 for the `CTRL` write when they were already held, and 4 cycles later when

@@ -306,7 +306,8 @@ brings a header and at least one register, so four groups fill the first
 eight words and the bound is 7 + 5 + 11 + 3 = 26 (after a drain 4 edges
 stand in place of the 7, so the held case binds). In release 2.2 the
 intake takes its last write at the edge that takes the command, one edge
-earlier, so 4 edges stand for the settle and the bound is 25. At fewer lanes a group with dirty
+earlier, so 6 edges stand in place of the 7 (3 after a drain) and the bound
+is 6 + 5 + 11 + 3 = 25. At fewer lanes a group with dirty
 registers in both halves is two issues, of which only the first carries the
 header. Each issue brings at least one word, and a first one at least two,
 so the fewest words per issue come from such groups: two of them give six
