@@ -421,6 +421,8 @@ module gctx_probe_restore #(
     if (kind != 2 && turns_near > 0 && requests_fall == last_offer + 2 && ready_rise == last_offer + 1
         && requests_fall < last_replay + 3) begin
       tally("early end after a map turn, requests after the last replay", int'(requests_fall - last_replay));
+      note($sformatf("early end: last register offered at %0d, ready rose at %0d, requests fell at %0d, taken at %0d; %s",
+                     last_offer, ready_rise, requests_fall, last_replay, setting));
       return;
     end
 
