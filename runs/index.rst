@@ -389,3 +389,13 @@ the routing reserve. Area is standard-cell area.
      - 0 in 160 windows
      - 5,897
      - `release 2.2 <34-release-2.2.rst>`_
+   * - 38
+     - c5beb8f
+     - restore end probe, 12,000 restores on each of the release 2.2 RTL at 16 and at 8 lanes and the release 1.0 RTL, in Verilator; no figure outside the specification's bounds, 7 early ends after a page map turn at 16 lanes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `restore end <38-restore-end.rst>`_
