@@ -817,6 +817,10 @@ specification:
   or a request that falls without a handshake while ``rst_n`` is asserted.
 * The AXI4-Lite master is reset together with ``ctl_rst_n``, because a
   transaction in progress at the reset is lost.
+* Software does not access the page map while a restore runs. In releases
+  1.0 to 2.2 a page map access whose turn comes as the last register of the
+  record is formed ends the restore early, so the requests can fall before
+  that register's replay transfer (design review row P7).
 
 
 Resets
