@@ -189,6 +189,9 @@ include eco/gated.mk
 # release 2.2, release 2.1 with its port faults mended
 include eco/fixed.mk
 
+# release 2.3, release 2.2 with the restore end held until the last replay
+include eco/ordered.mk
+
 # sign-off command, by group
 SIGNOFF_CONFIG := signoff/gctx.toml
 SIGNOFF_JOBS := 8
@@ -206,13 +209,13 @@ signoff-early: $(FLOW_BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # continuous integration: the test command that the README names
-# The function checks run on the newest design, release 2.2. The RTL and bench of the earlier
-# releases are frozen, so their function checks are left to make signoff. The flow checks of
-# releases 2.0 and 2.1, and release 1.0's placed equivalence and early checks, are left to make
-# signoff too: release 2.2 runs the same flow and the same checks on its own placement.
-ci: test-model fixed-ci gated-power-groups-bad fast-abstract-check-bad fast-scan-hold-bad fast-stage-cells-bad ci-flow check-floorplan-bad \
-    check-figures own-checks-bad clock-report-bad worst-paths-bad handoff-sdc-written-bad skip-model skip-patch-placed \
-    eco-patch-bad skip-start-check-bad skip-eco-check-bad spare-ci metal-model metal-ci
+# The function and flow checks run on the newest design, release 2.3, with the bad cases of every
+# check that its build runs. The RTL and benches of the earlier releases are frozen, and the ECO
+# stages of releases 1.1 to 1.3 are not part of the release 2.3 build, so their checks run at
+# their release commits.
+ci: test-model ordered-model ordered-ci gated-power-groups-bad fast-abstract-check-bad fast-scan-hold-bad \
+    fast-stage-cells-bad ci-flow check-floorplan-bad check-figures own-checks-bad clock-report-bad worst-paths-bad \
+    handoff-sdc-written-bad skip-start-check-bad skip-eco-check-bad spare-check-bad
 	@echo "ci: passed"
 
 # static IR drop of the placed design
@@ -222,20 +225,13 @@ ir: $(FLOW_BUILD)/ir.rpt
 $(FLOW_BUILD)/ir.rpt: $(FLOW_BUILD)/placed.odb flow/ir.tcl flow/setup.tcl flow/settings.tcl signoff/gctx.limits.toml
 	$(call run_analysis,ir,$(FLOW_BUILD)/placed.odb)
 
-# full sign-off from a clean checkout: release 1.0, then each later release on top of the one
-# before, then the 1.2 GHz grade, its gated revision and that revision's mended release
+# full sign-off from a clean checkout: the newest design, release 2.3, with the release 1.0 and
+# 2.2 layouts that it is held to rebuilt on the way
 .PHONY: signoff signoff-1.0
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory skip-signoff || status=1; \
-	$(MAKE) --no-print-directory spare-signoff || status=1; \
-	$(MAKE) --no-print-directory metal-signoff || status=1; \
-	$(MAKE) --no-print-directory fast-signoff || status=1; \
-	$(MAKE) --no-print-directory gated-signoff || status=1; \
-	$(MAKE) --no-print-directory fixed-signoff || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see signoff/pending"; exit 1; fi; \
-	echo "signoff: releases 1.0, 1.1, 1.2, 1.3, 2.0, 2.1 and 2.2 signed off"
+	@if ! $(MAKE) --no-print-directory ordered-signoff; then \
+	    echo "signoff: some checks failed, see signoff/pending"; exit 1; fi
+	@echo "signoff: release 2.3 signed off"
 
 # release 1.0: every stage to GDS, the views, the command and the own checks
 # Every part runs even after one has failed, so that one call reports all misses.
