@@ -13,10 +13,9 @@ to C7 were found by reading the signed-off block as chip integration would
 take it. Rows P1 to P6 were found by checking release 2.1 at its ports
 against the interface specification, at 16 and at 8 lanes, and are mended
 in release 2.2. Row P7 was found by the restore end probe on release 2.2 and
-is not mended.
+is mended in release 2.3.
 
-Every run named below is in the testbench and passes, except the probe of
-row P7, which is not part of the testbench. The beat-latency
+Every run named below is in the testbench and passes. The beat-latency
 assertion is armed for each save until its first stalled write cycle, as
 the plan explains.
 
@@ -887,15 +886,18 @@ workload activity and the gate enable slacks at 833 ps (rows G1 to G3).
        appears. The shadow write of the register still completes. Releases
        1.0 to 2.2 carry it.
      - medium
-     - None in the released designs, since the mend is an RTL change of the
-       sequencer (its return to idle must also wait for the expander's
-       register), which needs a release of its own. The interface
-       specification gives the early end and tells software not to access
-       the page map while a restore runs.
-     - ``make fixed-probe-restore`` and ``make probe-restore`` (run 38): 7
-       of 12,000 restores, 2,007 of them with a page map turn near the end,
-       at 16 lanes on releases 1.0 and 2.2 alike, and none of 12,000 at 8
-       lanes. No testbench case.
+     - Release 2.3: the sequencer's return to idle also waits for the
+       expander's register (``record_ended``), as its release of the
+       requests already did.
+     - ``test=page_map`` of the release 2.3 testbench: a ``MAP`` read and a
+       refused ``MAP`` write transferred at each edge from 11 before to 12
+       after the last beat's return, for a one-beat record and for a
+       two-beat record whose last register is formed alone, with
+       ``replay_ready`` high and held low past the end, each restore end
+       judged against the specification. It fails on the release 2.2 RTL
+       in all eight combinations (run 39). The restore end probe on
+       release 2.3 finds no early end in 12,000 restores at 16 lanes and
+       none at 8.
 
 Suspected and not shown: the scanner's worst path holds four ``FAx1`` and an
 ``OR4x1`` of the L flavour, so that threshold choice alone might not close

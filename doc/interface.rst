@@ -310,12 +310,6 @@ the intake opens 6 cycles after that beat returns. A page map access holds
 the replay for the cycle of its turn, and delays the opening by a cycle when
 its turn falls in that cycle.
 
-In releases 1.0 to 2.2 a page map access whose turn holds the record's last
-register while the replay port is empty ends the restore early (design
-review row P7): the requests fall 2 cycles after that register appears on
-the replay port, whether or not it has been taken, and the intake opens a
-cycle after it appears. Do not access the page map while a restore runs.
-
 A restore with `RESTORE_LENGTH` of 0 leaves the dirty
 bitmap as it is and ends with its drain. Its requests fall 5 cycles after
 the drain's last acknowledge counts, or 2 cycles after `axi_bvalid` rises

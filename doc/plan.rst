@@ -1542,3 +1542,66 @@ the 2.2 sources, and two twins of mutants that the first sign-off mutant
 draw of release 2.2 left alive (a scan started from an empty row, one or
 two cycles later, and a map access counted as in flight almost always). The
 bench must fail on each of the twenty.
+
+
+Release 2.3: restore end mended
+-------------------------------
+
+Release 2.3 is release 2.2 with one change in the sequencer, so that a
+restore ends only after its last register has left on the replay port
+(design review row P7). Everything else is release 2.2's: the function, the
+clock gates, the 833 ps clock, the slot, the flow settings and the locked
+limits ``signoff/gctx-gated.limits.toml``. The layout is built anew from
+synthesis with release 2.2's floorplan and flow.
+
+Mend
+~~~~
+
+The RTL change is ``eco/rtl-2.3.patch`` on top of the release 2.2 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Unit
+     - Cause
+     - Mend
+   * - ``gctx_ctrl``
+     - The restore's run step returns to idle, and releases the requests,
+       once the record has ended, every beat is in and the replay port and
+       the intake path are empty. A page map turn holds the expander's
+       register for its cycle, so when the turn comes just after the last
+       register is formed, that register is in neither place and the
+       sequencer goes idle a cycle before it moves on (row P7).
+     - The return to idle also waits for ``record_ended``, which is low
+       while the expander holds a register, as the release of the requests
+       in the same step already did.
+
+With the mend the restore end figures of the interface specification hold
+whatever the cycle of a page map access.
+
+Build
+~~~~~
+
+Release 2.3 is built by the flow of releases 1.0 and 2.2 and takes no new
+setting. Its start checks rebuild those two layouts and hold each to its
+released DEF, and its grid check compares every supply wire with release
+1.0's. The ECO stages of releases 1.1 to 1.3 are not part of its build, so
+they run at their release commits.
+
+Testbench
+~~~~~~~~~
+
+``eco/tb-2.3.patch`` adds ``tb/gctx_tb_restore_end.svh`` to the release 2.2
+bench, and ``test=page_map`` ends with its sweep, because the bench has
+twelve runs. Each restore reads back a record of one beat, or of two beats
+whose last register is alone in its group, with ``replay_ready`` high or
+held low from before the last register until 36 cycles after the last
+return. The memory returns each beat at a chosen edge, and a ``MAP`` read or
+a refused ``MAP`` write is transferred at each ``clk_ctl`` edge from 11
+edges before that return to 12 after it, with the return at either phase of
+``clk_ctl``. The fall of the requests and the opening of the intake are
+judged against the specification, with one more cycle of opening allowed
+for a page map turn. The sweep fails on the release 2.2 RTL, and
+``signoff/gctx-ordered.toml`` plants the twenty faults of release 2.2,
+rewritten for the 2.3 sources, and one that takes the mend back.

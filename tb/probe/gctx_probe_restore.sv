@@ -416,8 +416,7 @@ module gctx_probe_restore #(
       tally("zero first word, length 1, requests after its return", int'(requests_fall - last_return));
     end
 
-    // Tell the early end of review row P7, which the specification gives for releases 1.0 to 2.2,
-    // from a miss.
+    // Tell the early end of review row P7, which releases 1.0 to 2.2 carry, from a miss.
     if (kind != 2 && turns_near > 0 && requests_fall == last_offer + 2 && ready_rise == last_offer + 1
         && requests_fall < last_replay + 3) begin
       tally("early end after a map turn, requests after the last replay", int'(requests_fall - last_replay));
