@@ -399,3 +399,13 @@ the routing reserve. Area is standard-cell area.
      - 
      - 
      - `restore end <38-restore-end.rst>`_
+   * - 39
+     - dd39916
+     - release 2.3 from synthesis and ``make ordered-record``, SIGNOFF PASS gctx-ordered; the restore end sweep fails on the release 2.2 RTL and passes on 2.3, and the probe finds no early end
+     - +25.7
+     - 0
+     - +7.9
+     - 29 tracks on 28 edges, none short
+     - 0 in 65 windows
+     - 5,906
+     - `release 2.3 <39-release-2.3.rst>`_

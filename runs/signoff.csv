@@ -79,6 +79,22 @@ gctx-metal,setup_slack_ns,0.026264
 gctx-metal,synth_cells,26793
 gctx-metal,timed_endpoints,40660
 gctx-metal,wire_length_um,353077
+gctx-ordered,bench_full_restore_cycles,4096
+gctx-ordered,bench_full_save_cycles,544
+gctx-ordered,bench_save_start_cycles,15
+gctx-ordered,cell_area_um2,5906.17
+gctx-ordered,core_area_um2,27970.9
+gctx-ordered,die_area_um2,30051.7
+gctx-ordered,excepted_endpoints,8
+gctx-ordered,exceptions,5
+gctx-ordered,hold_slack_ns,0.007862
+gctx-ordered,max_delays_ns,10.833
+gctx-ordered,period_ns,0.833
+gctx-ordered,power_mw,93.3219
+gctx-ordered,setup_slack_ns,0.025731
+gctx-ordered,synth_cells,26957
+gctx-ordered,timed_endpoints,50169
+gctx-ordered,wire_length_um,373704
 gctx-skip,bench_full_restore_cycles,4096
 gctx-skip,bench_full_save_cycles,544
 gctx-skip,bench_save_start_cycles,15
