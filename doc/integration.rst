@@ -14,7 +14,7 @@ the signed-off layout of release 1.0 on the 2:1 die, unless a row names
 another run. Runs 09 to 11 built the same layout, and their figures are
 equal. The sections on releases 1.1 to 1.3 give what those releases
 change, the section on release 2.0 what the 1.2 GHz grade changes, and
-those on releases 2.1 and 2.2 what its revisions change.
+those on releases 2.1 to 2.3 what its revisions change.
 
 
 Release 1.1
@@ -409,6 +409,61 @@ change. The layout inside is built anew.
 
 All release 2.2 figures come from run 37, its release run, and the views from
 ``make fixed-handoff``, in ``build/handoff-2.2/``.
+
+
+Release 2.3, restore end mended
+-------------------------------
+
+Release 2.3 is release 2.2 with the end of a restore mended. In releases 1.0
+to 2.2 a page map access whose turn holds the record's last register, while
+the replay port is empty, ends the restore early: the drain requests fall
+before that register's replay transfer, by up to the time that
+``replay_ready`` stays low, and the intake opens before it (design review
+row P7). Take release 2.3 where software can access the page map while a
+restore runs.
+
+The slot is release 2.2's, so a floorplan of the chip takes it without a
+change. The layout inside is built anew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View or figure
+     - Release 2.3 against release 2.2
+   * - outline, pins, pin order, LEF
+     - unchanged: the pin blocks are held to release 1.3's by the recorded
+       digest
+   * - power grid and supply pins
+     - unchanged: every supply wire of the DEF equals release 1.0's
+   * - function at the ports
+     - release 2.2's, except that a restore ends after its last replay
+       transfer whatever the cycle of a page map access, as the interface
+       specification gives it
+   * - port budgets, clocks, ``gctx_func.sdc``, ``gctx_shift.sdc``
+     - release 2.2's
+   * - port-register arrival
+     - mean 239.1 ps at SS (range 25.3 ps) and 147.7 ps at FF for the
+       intake, replay and memory registers together, against 235.7 ps and
+       146.7 ps. Balance the command processor and the memory client to
+       these figures.
+   * - ``gctx_slow.lib``, ``gctx_fast.lib``
+     - renewed, with the same pins and arcs. Time the top with the new
+       models.
+   * - power
+     - 93.3 mW at SS in the workload run at 833 ps, as release 2.2
+   * - static IR drop
+     - 1.89% on VSS and 1.54% on VDD at SS, with the macro powers scaled to
+       1.2 GHz
+   * - spare cells
+     - 84 clusters of the release 1.2 kinds, 1,176 cells, placed before the
+       clock tree. Their places differ from release 2.2's, so
+       ``gctx_spare_cells.csv`` of release 2.3 serves a metal-only change of
+       this release only.
+
+All release 2.3 figures come from run 39, its recording sign-off run, and the
+views from
+``make ordered-handoff``, in ``build/handoff-2.3/``.
 
 
 Outline and placement
@@ -817,10 +872,6 @@ specification:
   or a request that falls without a handshake while ``rst_n`` is asserted.
 * The AXI4-Lite master is reset together with ``ctl_rst_n``, because a
   transaction in progress at the reset is lost.
-* Software does not access the page map while a restore runs. In releases
-  1.0 to 2.2 a page map access whose turn comes as the last register of the
-  record is formed ends the restore early, so the requests can fall before
-  that register's replay transfer (design review row P7).
 
 
 Resets
