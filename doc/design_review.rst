@@ -15,9 +15,9 @@ against the interface specification, at 16 and at 8 lanes, and are mended
 in release 2.2. Row P7 was found by the restore end probe on release 2.2 and
 is mended in release 2.3.
 
-Every run named below is in the testbench and passes. The beat-latency
-assertion is armed for each save until its first stalled write cycle, as
-the plan explains.
+Every run named below passes, and each is in the testbench but the restore
+end probe of row P7. The beat-latency assertion is armed for each save until
+its first stalled write cycle, as the plan explains.
 
 .. list-table::
    :header-rows: 1
