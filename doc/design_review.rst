@@ -523,7 +523,7 @@ items that release 1.1 left open.
      - Two clusters in each channel join the tile's group, on the same frame
        sites in every tile and mirrored in the east array. The distance is
        measured on the legalized DEF.
-     - ``make spare-check`` in ``make signoff``
+     - ``make spare-check`` in ``make spare-signoff``
    * - R4
      - Routing the ties on the routed database let the router move
        neighbours and clock trunks, and a 10 ps shift on the +9.4 ps hold
