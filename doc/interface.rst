@@ -295,8 +295,8 @@ word is zero holds no register, so its requests fall 7 cycles after its
 first beat returns.
 
 The intake opens a cycle after the block returns to idle, which it does once
-the restored writes have reached the shadow and every requested beat has
-returned and left the staging buffer. That is at least 2 cycles after the
+every register has been replayed, the restored writes have reached the shadow
+and every requested beat has returned and left the staging buffer. That is at least 2 cycles after the
 last replay transfer is accepted and 5 after the last beat returns, and at
 most 4 after the last replay transfer or 6 after the last return, whichever
 is later, plus a cycle for each beat past the end of the record that waits in
