@@ -143,6 +143,45 @@ is release 1.3's equivalent one (``!request_done_q``).
    * - power in the workload run
      - 93.3 mW
      - 93.3 mW
-   * - static IR drop, worst rail
-     - 1.50%
-     - 1.89% (VSS), 1.54% (VDD)
+   * - static IR drop, VDD and VSS
+     - 1.50% and 1.42%, both at the page map
+     - 1.54% and 1.89%, both at the clock leaf buffer ``clkbuf_leaf_19_clk``
+
+Run 40
+------
+
+Run 40 is the release run: ``make ordered-release`` from a clean checkout of
+commit a35dcca, beside the folder that holds the locked limits, with an
+empty build folder and an empty HOME. It took 52 minutes (3,095 s). The
+start checks rebuilt releases 1.0 and 2.2 from synthesis and held both, and
+release 2.3 came out byte for byte as in run 39 (DEF SHA-256 815f514f...)::
+
+   start check: build/flow/final.def equals the released DEF (c04712b0fd9b)
+   start check: build/fixed/final.def equals the released DEF (2779a869bb54)
+   PASS  faults       21 of 21 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS gctx-ordered: 31 passed; not applicable: antenna, rebuilt, levels
+   ordered-signoff: every check passed
+
+The worst setup endpoints at SS in ``func`` lie from 25.7 to 40.5 ps and
+the worst hold endpoints at FF from 7.9 to 11.8 ps. Every own check passed:
+the floorplan check, the four-state bench with the wrapper assertions and
+its bad case, the power groups (93.322 mW), the clock report, the gate
+report, the spare check (2.01%, 18.85 um at most), the hold buffers on scan
+inputs (215 against release 2.2's 148), the cells of each stage (34,528
+placed, SLVT 1.4%), the abstract pin check against release 1.3's digest,
+the grid check against release 1.0's supply wires, eqcheck of the final
+netlist with the 2.3 RTL (EQUIVALENT), the scan flush of 16 chains of 565
+to 584 flops and the four-state reset check. The DRC of four more seeds
+found no marker beyond a stock block's, and the five runs cover 161 of the
+die's 325 windows::
+
+   drc windows: build/signoff/ordered_drc_seed14: drc pass, 0 violations, 27278 stock markers, 65 windows, 18 not in an earlier run
+   drc windows: 161 of 325 windows checked in all (50%)
+   ordered-release: every check passed
+
+Not run or not checked: the sweep's page map accesses come one a restore
+and from a master without random delays, and neither a reset during the
+restore end nor a second access near it is driven. The bench runs at 16
+lanes, and the 8-lane results of run 39 come from a copy of the RTL with
+the lane count changed by hand.

@@ -409,3 +409,13 @@ the routing reserve. Area is standard-cell area.
      - 0 in 65 windows
      - 5,906
      - `release 2.3 <39-release-2.3.rst>`_
+   * - 40
+     - a35dcca
+     - ``make ordered-release`` from a clean checkout, SIGNOFF PASS gctx-ordered under the release bars, layout equal to run 39's; DRC with four more seeds; every check passed
+     - +25.7
+     - 0
+     - +7.9
+     - not kept
+     - 0 in 161 windows
+     - 5,906
+     - `release 2.3 <39-release-2.3.rst>`_
