@@ -461,8 +461,8 @@ change. The layout inside is built anew.
        ``gctx_spare_cells.csv`` of release 2.3 serves a metal-only change of
        this release only.
 
-All release 2.3 figures come from run 39, its recording sign-off run, and the
-views from
+All release 2.3 figures come from run 40, its release run, whose layout is
+byte for byte run 39's, and the views from
 ``make ordered-handoff``, in ``build/handoff-2.3/``.
 
 
